@@ -132,15 +132,19 @@ A scan is a run of ``SCAN_LEN`` consecutive position frames (N, 1 to 512).
 It starts at the first position frame that enters the core after a
 ``CTRL.START`` or, with ``CTRL.RUN`` set, directly after the previous scan.
 It ends after exactly N position frames, whether each gave a point or was
-dropped, so the end of a scan never depends on the ADC links. A host that
+dropped, so the end of a scan never depends on the ADC links. Position
+frames that the receiver discards as malformed never reach the core and
+are not counted. Under ``RUN`` the next scan starts, and is judged lost or
+not, at its own first position frame. A host that
 sees no position frames can end a filling scan with ``CTRL.ABORT``.
 
 Each position frame gives one point, which is written to the next address
 of the filling set, or is dropped. A point is dropped when:
 
-* either ADC has no valid history (its link is in soft reset, has not yet
-  delivered four consecutive samples, or its samples stopped for 35 core
-  cycles or more)
+* either ADC has no valid history entry when the position frame is taken
+  from the FIFO (its link is in soft reset, its history was cleared and no
+  sample has arrived since, or its samples stopped for 35 core cycles or
+  more)
 * sample ``n + 2`` has not reached the history of both ADCs within 46 core
   cycles (four sample periods) after the position frame was taken from the
   FIFO
@@ -157,8 +161,9 @@ Scan sets
 
 There are two sets of scan memory, 0 and 1. Each is free, filling, full
 (waiting for the fit engine), fitting or in read-back. At the start of a
-scan the filling side takes set ``s ^ 1``, where ``s`` is the set that the
-previous scan took (set 0 after reset), if that set is free, and otherwise
+scan the filling side takes set ``s ^ 1``, where ``s`` is the set of the
+last scan that got one (set 1 after reset, so the first scan takes set 0),
+if that set is free, and otherwise
 set ``s`` if that is free. If neither is free, the scan is lost: its N
 frames are counted but not stored, ``IRQ_STATUS.OVERRUN`` is set and
 ``LOST_SCANS`` increments. At the end of a scan its set becomes full. The

@@ -149,7 +149,17 @@ Pass control
 On a flag, pass control keeps the last period and stops correcting. The
 sums of the pass just run were made with that period, so the full solve
 follows at once and ``RES_INFO`` reports the passes used and the flag.
-With ``M = 0`` no pass runs, passes used is 0 and every channel is invalid.
+Bits 3 to 5 of ``RES_INFO`` report only the flag that stopped the
+correction; a channel whose full solve is singular shows it in its valid
+bit alone. Without ``CORR_EN`` every fit runs one pass, whatever
+``PASSES`` says.
+
+With ``M = 0`` no pass runs, passes used is 0, every channel is invalid,
+``RES_REF`` and every result are 0, and ``RES_PERIOD`` is the period that
+would have been used.
+
+The fit engine frees its set and commits its results at most 8M + 960 core
+cycles (four lanes) after the scan's last position frame enters the core.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -288,7 +298,7 @@ With ``recip`` the final reciprocal::
 
     P1 = floor(2^48 / recip)          period in steps, 16 fraction bits
     P3 = floor(P1 / 3)
-    pos(channel) = (ref + ((signed16(theta) * Pk) >>> 16)) mod 2^32
+    pos(channel) = (ref + ((signed16(theta) * Pk) >>> 32)) mod 2^32
     asym(color)  = (theta(third order) - 3 * theta(first order)) mod 2^16
     valid        = not singular and amp >= AMP_MIN
 

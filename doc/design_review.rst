@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and again later from the plan and the
+requirements alone. Each finding below came with a concrete failing case.
+The table keeps what was found, how it was fixed and which test or run
+shows it. Run names refer to the testbench runs in ``doc/testbench.rst``
+and to the records in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back 32-point scans: an unconditional ping-pong swap writes a
+       scan into the set that an earlier fit still reads, and the backlog
+       grows 480 cycles a scan.
+     - high
+     - Set owners (free, filling, full, fitting, read-back); a scan starts
+       only in a free set, otherwise it is lost whole and counted
+       (``LOST_SCANS``, OVERRUN interrupt). Loss-free from 64 points with
+       four lanes and 138 with two.
+     - bench run ``train`` (32- and 64-point trains, read-back across a
+       scan end)
+   * - R2
+     - A link reset, a dropped frame or a stopped link clock pairs
+       positions with the wrong samples, and matching on 4 bits finds a
+       sample 32 periods late.
+     - high
+     - History entries carry the full 16-bit sample count and a valid bit;
+       resets, break marks and count gaps clear them; a point needs four
+       valid consecutive taps of both ADCs, else it is dropped and counted;
+       a 46-cycle time-out bounds the wait.
+     - bench runs ``frames`` and ``link_reset``
+   * - R3
+     - Scans of 1 to 5 points, a stationary stage or a dark reference
+       channel give a singular system; the correction runs away and the
+       results look valid.
+     - high
+     - The solver flags a small determinant, a small reference amplitude
+       and a correction over a quarter turn; pass control then keeps the
+       period; ``RES_INFO`` gives passes used, flags and a valid bit per
+       channel.
+     - bench run ``short``
+   * - R4
+     - Upright 512x64 macros cannot be strapped on Metal5 and two upright
+       pairs do not fit the core height.
+     - high
+     - The 512x64 macros lie flat, set 0 in R0 above and set 1 in MX below
+       each lane channel, pairs stacked on the east with a derived slot of
+       at least 40 um.
+     - floorplan check in CI and ``signoff run --early`` on the placed DEF
+   * - R5
+     - The gap between the macro pairs cannot hold the phase generator.
+     - medium
+     - Only the table copies and the cosine and sine registers sit at the
+       channel mouths; the multiply and the basis sums sit beside the
+       512x32 macros.
+     - placement picture and placed timing in ``runs/``
+   * - R6
+     - Three fit lanes miss the latency goal (9,212 cycles against 8,000).
+     - medium
+     - Only 2 or 4 lanes elaborate.
+     - workload run's FIGURE lines; the elaboration check with
+       ``FIT_LANES`` = 3
+   * - R7
+     - A chip select that rises 26 ns after the last SCK edge clears an SPI
+       write before the core commits it.
+     - medium
+     - Write word and toggle are reset only by ``rst_n``; chip select
+       resets only the bit counter and shift register; reads have a dummy
+       byte.
+     - bench run ``spi``
+   * - R8
+     - The cubic interpolator wraps on a clipped signal (34,363 becomes
+       -31,173).
+     - medium
+     - The output saturates to plus or minus 32,767 and saturated points
+       are counted.
+     - bench run ``frames`` (clipped input) and the model's self-test
+   * - R9
+     - The pad passes a falling edge about 0.55 ns slower than a rising
+       one, so the two DDR capture branches differ.
+     - medium
+     - Inverted branch for the falling-edge capture, matched to about
+       50 ps; data delay worked out per edge; spread taken per corner and
+       transition.
+     - per-link capture table on the routed chip (not yet run)
+   * - R10
+     - A table entry of -32,768 gives a product of 2^30.
+     - low
+     - Table magnitude at most 32,767, sign applied by negation.
+     - the model's self-test over every table entry; the bench's
+       comparison with the model
+   * - R11
+     - SRAM inputs need about 1 ns of hold at the slow corner.
+     - low
+     - Lane channels sized for hold buffers; an early SRAM clock within
+       the skew budget may be used.
+     - hold slack at both corners in the first routed run (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the phase referred to position zero, a mark near 2^31 turns a
+       one-LSB change of the reciprocal into half a turn of phase.
+     - high
+     - The phase is taken relative to the position of the middle point of
+       the scan, kept for all passes, readable as ``RES_REF`` and added
+       back to the fitted position.
+     - bench run ``nearwrap`` and the model's self-test
+   * - S2
+     - At 20 MHz the host needs 25.6 us for a bank that changes every
+       12.8 us, so it reads a mix of scans unnoticed.
+     - medium
+     - Result lock: while ``CTRL.LOCK`` is set a completing fit leaves the
+       bank unchanged and reports ``RES_STATUS.LOST``.
+     - bench run ``train``
+   * - S3
+     - Counting written points, a scan with dropped points runs long, and
+       never ends while a link is held in reset.
+     - high
+     - A scan is N position frames, dropped points included; a drop marker
+       passes the resampler; ``CTRL.ABORT`` ends a scan without position
+       frames.
+     - bench run ``link_reset``
+   * - S4
+     - After an ADC clock stops, stale history entries are matched again
+       whenever the 4-bit latch count comes round.
+     - high
+     - An ADC's valid bits clear after 35 core cycles without a new sample,
+       and four new consecutive samples are needed before its taps serve
+       again.
+     - bench run ``link_reset`` (stopped clock)
+   * - S5
+     - A reset that ends during an SPI transfer lets the remaining bits act
+       as a new command.
+     - medium
+     - The SPI decoder is armed only after ``spi_cs_n`` has been seen high
+       with the reset released.
+     - bench run ``spi``
