@@ -1,0 +1,12 @@
+// Inverted clock branch for falling-edge capture
+module yasp_clock_inv (
+  input  logic clk,
+  output logic clk_n
+);
+
+  sg13g2_inv_2 u_cell (
+    .A(clk),
+    .Y(clk_n)
+  );
+
+endmodule
