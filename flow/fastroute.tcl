@@ -1,0 +1,12 @@
+# Global routing layers and capacity
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 holds the cell pins and the SRAM pins, so it is kept the emptiest
+# to let the detailed router reach them. The top layers carry the grid.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.3
+set_global_routing_layer_adjustment Metal5 0.3
+set_global_routing_layer_adjustment TopMetal1 0.5
+set_global_routing_layer_adjustment TopMetal2 0.5
