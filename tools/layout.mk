@@ -1,0 +1,90 @@
+# Layout with the stock flow scripts on laypnr
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_CONFIG ?= flow/config.mk
+LAYOUT_NETLIST ?= build/synth/yasp_chip.v
+LAYOUT_SDC ?= flow/yasp_flow.sdc
+LAYOUT_VARIANT ?= base
+LAYOUT_WORK := $(abspath build/flow)
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)
+LAYPNR := $(shell command -v laypnr)
+
+# The netlist and SDC are copied in as the flow's synthesis results, and make
+# is told (-o) that they are up to date, so that it never reruns synthesis.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
+  WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(LAYOUT_VARIANT) \
+  OPENROAD_EXE=$(LAYPNR) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# laypnr's databases are its own, so every stage that other tools read is
+# also written as DEF
+define layout_def
+	ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb DEF_FILE=$(LAYOUT_RESULTS)/$(1).def \
+	  $(LAYPNR) -no_init -threads $(or $(NUM_CORES),4) -exit $(FLOW_HOME)/scripts/write_def.tcl
+endef
+
+.PHONY: layout-netlist layout-floorplan layout-place layout-timing layout-clocks layout-check layout-picture layout-cts layout-route layout-gds layout-clean
+
+layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# With -o, make also ignores a newer netlist or SDC further down, so the
+# database built from them is removed along with the copy.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(@D)
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(@D)
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	cp $< $@
+
+layout-floorplan: layout-netlist
+	$(LAYOUT_MAKE) floorplan
+	$(call layout_def,2_floorplan)
+
+layout-place: layout-netlist
+	$(LAYOUT_MAKE) place
+	$(call layout_def,3_place)
+
+# checks and reports on the placed chip
+layout-timing:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing > /dev/null
+	@echo "written $(LAYOUT_WORK)/reports/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)/placed_timing.rpt"
+
+layout-check:
+	DEF_FILE=$(LAYOUT_RESULTS)/3_place.def FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+layout-picture:
+	DEF_FILE=$(LAYOUT_RESULTS)/3_place.def IMAGE_FILE=doc/img/placement.png FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_picture.tcl
+
+layout-cts: layout-place
+	$(LAYOUT_MAKE) cts
+	$(call layout_def,4_cts)
+
+layout-route: layout-cts
+	$(LAYOUT_MAKE) route
+	$(call layout_def,5_route)
+
+layout-gds: layout-route
+	$(LAYOUT_MAKE) finish
+	$(call layout_def,6_final)
+
+layout-clean:
+	rm -rf $(LAYOUT_WORK)/results/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT) \
+	  $(LAYOUT_WORK)/logs/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT) \
+	  $(LAYOUT_WORK)/reports/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT) \
+	  $(LAYOUT_WORK)/objects/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)
+
+# clock arrivals and slack per clock of one stage, at each corner alone
+REPORT_STAGE ?= 4_cts
+layout-clocks:
+	for corner in slow fast; do \
+	  $(LAYOUT_MAKE) run CORNERS=$$corner REPORT_ODB=$(REPORT_STAGE).odb \
+	    RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clocks_$(REPORT_STAGE)_$$corner > /dev/null || exit 1; \
+	  cat $(LAYOUT_WORK)/reports/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)/clocks_$(REPORT_STAGE)_$$corner.rpt; \
+	done
