@@ -1,6 +1,6 @@
 // Chip top: pad ring around the core
 module yasp_chip #(
-  parameter int FIT_LANES = 4
+  parameter int FIT_LANES = 2
 ) (
   input  wire core_clk,
   input  wire rst_n,

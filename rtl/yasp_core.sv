@@ -2,7 +2,7 @@
 // Every link and SPI domain takes core_clk in test mode, and every reset
 // synchronizer then passes rst_n straight through.
 module yasp_core #(
-  parameter int FIT_LANES = 4
+  parameter int FIT_LANES = 2
 ) (
   input  logic       core_clk,
   input  logic       rst_n,

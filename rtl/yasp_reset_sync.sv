@@ -19,7 +19,14 @@ module yasp_reset_sync (
     end
   end
 
-  // scan mode hands the pin straight to the flops
-  assign rst_n_out = test_mode ? rst_n : sync_q;
+  // Scan mode hands the pin straight to the flops. A kit mux keeps synthesis
+  // from adding a consensus term that would let the raw reset past the
+  // synchronizer in functional mode.
+  sg13g2_mux2_2 u_cell (
+    .A0(sync_q),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule

@@ -1,0 +1,32 @@
+# Yurimaguas-ASP, from RTL to a signed-off GDS. The tools' own commands stand in the includes under tools/.
+
+SIGNOFF_CONFIG := signoff/yasp_chip.toml
+
+.DEFAULT_GOAL := gds
+.PHONY: synth place route gds signoff ci ci-sources ci-early clean
+
+# Equivalence comes last, since its rules name the netlists of the others.
+include tools/synth.mk
+include $(filter-out tools/synth.mk tools/eqcheck.mk,$(sort $(wildcard tools/*.mk)))
+include tools/eqcheck.mk
+
+synth: synth-netlist
+place: layout-place
+route: layout-route
+gds: layout-gds
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/yasp_chip
+
+# CI: the sources, the lane check, the flow through global placement, the placed netlist against the RTL and the
+# early sign-off of the placed DEF. Further checks join through CI_CHECKS.
+ci: ci-sources check-lanes layout-place eqcheck-placed ci-early $(CI_CHECKS)
+
+ci-sources:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff/ci
+
+ci-early: layout-place
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(LAYOUT_RESULTS)/3_place.def --out build/signoff/early
+
+clean: layout-clean eqcheck-clean synth-clean
+	rm -rf build/signoff
