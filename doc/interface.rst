@@ -42,6 +42,10 @@ Pin                       Edge    Dir    Function
 scan shift (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop is clocked
 from ``core_clk`` at up to 25 MHz, the reset synchronizers are bypassed so
 that ``rst_n`` acts directly, and every clock gate is open.
+The tester gives ``scan_in`` and takes ``scan_out`` with 12 ns outside the
+chip each (30 % of the 40 ns shift period), and ``scan_in`` may change at
+the clock edge. The four chains have about equal length, and their order
+is in the layout's scan report.
 
 Links
 -----
@@ -185,9 +189,15 @@ until the next fit completes.
 
 To read a consistent bank while scans run, the host sets ``CTRL.LOCK``,
 reads what it needs, clears ``READY`` and clears ``LOCK``. While ``LOCK`` is
-set, a completing fit leaves the bank unchanged, sets ``RES_STATUS.LOST``
-and ``IRQ_STATUS.RESULT_LOST``, and its set is freed as usual. A fit that
-completes in the same cycle as the write that sets ``LOCK`` is lost.
+set, a completing fit leaves the bank, ``READY`` and ``OVERWRITTEN``
+unchanged, sets ``RES_STATUS.LOST`` and ``IRQ_STATUS.RESULT_LOST``, and its
+set is freed as usual. A write to ``CTRL`` applies its ``LOCK`` value in the
+cycle of the write: a fit that completes in that cycle is lost if the write
+sets ``LOCK``, and is stored if it clears it.
+
+A full bank of 44 registers takes about 95 us to read at 20 MHz, longer than
+a fit of a short scan, so a host that reads every bank of a train of short
+scans loses some of them under the lock, and sees each loss reported.
 
 SPI
 ---
@@ -234,10 +244,12 @@ Registers
 Reset values are given in hex. RW registers can be read back. W1C bits are
 cleared by writing 1 and are set by the hardware; a hardware set in the same
 cycle as a clear wins. Counters saturate at their maximum and are cleared by
-writing any value. Configuration registers (``SCAN_LEN``, ``PASSES``,
-``REF_CH``, ``AMP_MIN``, ``PERIOD_*``) are sampled when a scan starts and
-when its fit starts, so a write during a scan takes effect from the next
-one. Reads of unused addresses return 0 and writes to them are ignored.
+writing any value; an event in the same cycle as the clear leaves the count
+at 1. Configuration registers (``SCAN_LEN``, ``PASSES``, ``REF_CH``,
+``AMP_MIN``, ``PERIOD_*``) are sampled at a scan's first position frame and
+kept with its set, and its fit uses those values, so a write during a scan
+takes effect from the next one. ``CTRL.CORR_EN`` is taken when the fit
+starts. Reads of unused addresses return 0 and writes to them are ignored.
 
 ======= ================== ====== ======== =====================================================
 Address Name               Access Reset    Contents
@@ -299,9 +311,10 @@ Bit Name          Function
 7   CORR_EN       period correction between passes (reset 1)
 === ============= ======================================================================
 
-START written while a scan is running is ignored. START and ABORT written
-together abort. Writing RUN while no scan is running starts one as START
-does.
+START written while a scan is running is ignored. START or RUN written
+together with ABORT abort, and RUN is cleared. Writing RUN while no scan is
+running starts one as START does. A scan counts as running
+(``STATUS[4]``) from its first position frame to its end.
 
 ``STATUS``
 
@@ -310,13 +323,13 @@ Bits   Function
 ====== ==========================================================================
 1:0    state of set 0: 0 free, 1 filling, 2 full or fitting, 3 read-back
 3:2    state of set 1
-4      a scan is running (including a lost one)
+4      a scan is running (including a lost one), from its first position frame
 5      the fit engine is busy
 6      read-back granted
-7      set of the last completed fit
-8      link A in reset
-9      link B in reset
-10     position link in reset
+7      set of the last completed fit (updated when the fit frees its set)
+8      ``CTRL.LINK_RST_A``
+9      ``CTRL.LINK_RST_B``
+10     ``CTRL.LINK_RST_POS``
 ====== ==========================================================================
 
 Read-back
@@ -327,14 +340,18 @@ request is granted (``STATUS[6]``) when that set is free and the filling
 side does not take it in the same cycle; the filling side always wins. While
 granted, the set stays in read-back and no scan can use it. Every write to
 ``RB_CTRL`` with bit 15 set reads the three words at ``RB_CTRL[8:0]`` into
-``RB_*`` within 8 core cycles. Clearing bit 15 frees the set. A set holds
+``RB_*`` within 8 core cycles. Clearing bit 15 frees the set, and changing bit 12 while granted frees the
+old set and requests the other. A set holds
 the points of the last scan that filled it, until a scan fills it again.
 
 Interrupt
 ~~~~~~~~~
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` with its enable bit set is
-1. FIT_DONE is set when a fit completes (also when the bank is locked),
+1. It comes from a register and is valid at the pin within one core clock
+period of that register's clock edge; the host samples it on its own
+clock. LINK_ERR is set on every link error, also when the counter is
+saturated. FIT_DONE is set when a fit completes (also when the bank is locked),
 OVERRUN when a scan is lost, LINK_ERR when a link counter increments, and
 RESULT_LOST as described above.
 
@@ -362,8 +379,8 @@ link stops the position frames, so a running scan waits.
 The first access after a reset may come:
 
 * on a link, at the first rising edge of its clock at least 4 clock periods
-  after the reset ends (``rst_n`` rising or the soft reset bit being cleared
-  by the end of the SPI write)
+  after the reset ends. A soft reset ends when ``spi_cs_n`` rises after the
+  write that clears its bit. Frames sent earlier may be lost.
 * on SPI, with ``spi_cs_n`` falling at least 100 ns after ``rst_n`` rises;
   ``spi_cs_n`` must be high for that time. A soft link reset does not affect
   SPI.

@@ -112,12 +112,15 @@ of 512 points takes 1,024 cycles with four lanes and 2,048 with two.
 
 The phase generator computes the phase of each point for the first order
 and the third order, looks up cosine and sine in the quarter-wave table and
-accumulates the basis sums of each order and half. One pair of table copies
-(cosine and sine) serves both orders on alternate cycles. The lanes form
-``y``, ``y * cos`` and ``y * sin`` for each sample and accumulate them into
-the sums of its channel and half. Each sum is its own register, and the
-accumulate loop passes one 40-bit adder and at most a 2:1 select; the
-products are registered first.
+accumulates the basis sums of each order. With four lanes a point takes two
+cycles, and one pair of table copies (cosine and sine) serves the two
+orders on alternate cycles. With two lanes a point takes four cycles, so
+one table copy makes the four lookups of a point in turn, and one
+multiplier and one squarer form the phase and the basis products over those
+cycles. The lanes form ``y``, ``y * cos`` and ``y * sin`` for each sample
+and accumulate them into the sums of its channel. Each sum is its own
+register, and the accumulate loop passes one 40-bit adder and at most a 2:1
+select; the products are registered first.
 
 Points ``k < floor(M / 2)`` form half 0, and the rest half 1.
 
@@ -167,18 +170,27 @@ Latency budget
 Core cycles from the last position frame at the pins to ``irq`` rising,
 four passes forced, 512 points, no SPI traffic:
 
-================================================== ========== ==========
-Item                                               Four lanes Two lanes
-================================================== ========== ==========
-last position frame at the pins to point written   60         60
-four passes of accumulation                        4,096      8,192
-pipeline fill and drain, 4 x 30                    120        120
-reference solve and period update, 3 x 80          240        240
-full solve of 8 channels and 4 asymmetries         500        500
-results to ``irq``                                 20         20
-total                                              5,036      9,132
-bound                                              6,000      10,000
-================================================== ========== ==========
+================================================== ========== ========== ==========
+Item                                               Four lanes Two lanes  Built
+================================================== ========== ========== ==========
+last position frame at the pins to point written   60         60         not apart
+four passes of accumulation                        4,096      8,192      8,192
+pipeline fill and drain, 4 x 30                    120        120        not apart
+reference solve and period update, 3 x 80          240        240        3 x 130
+full solve of 8 channels and 4 asymmetries         500        500        325
+results to ``irq``                                 20         20         not apart
+total                                              5,036      9,132      9,008
+bound                                              6,000      10,000     10,000
+================================================== ========== ========== ==========
+
+The column "Built" gives the two-lane chip's total as measured by the
+testbench's workload run (``FIGURE result_cycles``), and the solver's
+steps as counted in the fit engine's unit simulation; the other items were
+not measured apart. The reference solve takes
+about 130 cycles instead of 80, because both halves are solved in turn on
+one shared multiplier, and the full solve takes less than planned, because
+one channel's system is formed while the previous one is in the CORDIC and
+divider.
 
 The bound is the specification's result latency goal, 14,000 - 2,000 x
 ``FIT_LANES`` core cycles.
@@ -235,11 +247,17 @@ q     sin           cos
 Sums
 ~~~~
 
-For each order ``o`` and half ``h`` the phase generator keeps ``n`` (point
-count), ``Sc``, ``Ss``, ``Scc``, ``Sss`` and ``Scs``; for each channel and
-half a lane keeps ``Sy``, ``Syc`` and ``Sys``. All sums are 40-bit signed
-and cannot overflow for 256 points a half. The phase generator also keeps
-``span = dpos(M - 1) - dpos(0)`` (signed 32-bit, wrapping) of the pass.
+The sums are defined per half: for each order ``o`` and half ``h``,
+``n`` (point count), ``Sc``, ``Ss``, ``Scc``, ``Sss`` and ``Scs``, and for
+each channel and half ``Sy``, ``Syc`` and ``Sys``. All sums are 40-bit
+signed and cannot overflow for 256 points a half. The phase generator also
+keeps ``span = dpos(M - 1) - dpos(0)`` (signed 32-bit, wrapping) of the
+pass.
+
+Only the reference solve needs the halves apart, so the hardware keeps each
+sum over the whole pass, and over half 0 only for the reference channel and
+its order. Half 1 is the whole less half 0, which gives the same values.
+The point counts come from ``M`` (``floor(M / 2)`` and the rest).
 
 Solve
 ~~~~~
