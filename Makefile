@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/yasp_chip.toml
 
 .DEFAULT_GOAL := gds
-.PHONY: synth place route gds signoff ci ci-sources ci-early clean
+.PHONY: synth place route gds signoff ci ci-sources ci-early check-placed clean
 
 # Equivalence comes last, since its rules name the netlists of the others.
 include tools/synth.mk
@@ -20,10 +20,15 @@ signoff: gds
 
 # CI: the sources, the lane check, the flow through global placement, the placed netlist against the RTL and the
 # early sign-off of the placed DEF. Further checks join through CI_CHECKS.
-ci: ci-sources check-lanes layout-place eqcheck-placed ci-early $(CI_CHECKS)
+ci: ci-sources check-lanes layout-place check-placed layout-check eqcheck-placed ci-early $(CI_CHECKS)
 
 ci-sources:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff/ci
+
+# constraints that match nothing, unconstrained endpoints, macro legality and supplies of the placed chip
+check-placed: layout-place
+	DEF_FILE=$(LAYOUT_RESULTS)/3_place.def SDC_FILE=$(LAYOUT_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/check_placed.tcl
 
 ci-early: layout-place
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(LAYOUT_RESULTS)/3_place.def --out build/signoff/early
