@@ -92,23 +92,36 @@ simulated time (``+watchdog_us`` changes it).
    * - ``short``
      - Cases ``short1``, ``short2``, ``short5``, ``short6`` (single scans),
        ``odd`` (37 points, correction off, sample count wrapping),
-       ``still`` (stationary stage) and ``dark`` (dark reference channel)
-       against the model's banks.
+       ``still`` (stationary stage), ``dark`` (dark reference channel)
+       and ``noise`` (every channel dark, so that the solve keeps the low
+       bits of the sums) against the model's banks.
      - R3
    * - ``frames``
      - Case ``clip`` (clipped input, ``RES_SATURATED``) and case
        ``malformed`` (a malformed frame on link A, a missing frame on link
        B, a malformed position frame): banks, ``RES_DROPPED`` and
-       ``LINK_ERR_*``.
+       ``LINK_ERR_*``. A 16-point scan with three position frames sent
+       early, so that sample ``n + 2`` ends 300, 500 and 600 ns after the
+       frame. The first must be written and the other two dropped by the
+       resampler's wait limit of 46 core cycles.
      - R8, R2
    * - ``train``
-     - Cases ``train64`` and ``train32`` (four scans back to back). Banks
-       of fits 0, 2 and 3 of the 64-point train and fits 0 and 1 of the
-       32-point train equal the scan of the same number. The lock holds
-       bank 1 while fit 2 completes (``RES_STATUS.LOST``,
-       ``IRQ_STATUS.RESULT_LOST``), and after the release fit 3 replaces
-       it. ``LOST_SCANS`` and OVERRUN stay 0 for 64 points and are set for
-       32. A set is read back while the train runs and a scan ends; its
+     - Two trains of back-to-back scans, picked by the lane count in
+       ``ID[3:0]``, one on each side of the shortest loss-free length
+       (64 points with four lanes, 138 with two). With two lanes these are
+       ``train160`` (six scans, all fitted) and ``train64`` (eight scans,
+       some lost), and with four lanes ``train64`` and ``train32``. Every
+       bank is read under ``CTRL.LOCK`` and must equal one scan's bank
+       exactly, so that no bank mixes two scans. In the loss-free train
+       fit ``k`` shows scan ``k``. In the other only fits 0 and 1 are
+       known to show scans 0 and 1, and a later fit must show a later
+       scan. The lock holds bank 1 while the next fit completes
+       (``RES_STATUS.LOST``, ``IRQ_STATUS.RESULT_LOST``), and the first fit
+       after the release shows a later scan. One pass follows every fit by
+       its ``RES_REF``: the scans come in order, and ``LOST_SCANS`` equals
+       the number of scans that no fit showed. It is 0 with OVERRUN clear
+       in the loss-free train and above 0 with OVERRUN set in the other.
+       A set of the loss-free train is read back while scans end. Its
        points must be those of one scan, in order, with the channels that
        the bench computes.
      - R1, second review S2
@@ -117,7 +130,8 @@ simulated time (``+watchdog_us`` changes it).
        of a 32-point scan, with an SPI access and a link frame in the first
        cycle allowed after it. A scan with link A held in reset, which must
        end after its 16 frames with ``M`` = 0 and FIT_DONE. The clock of
-       ADC B stopped for 2 us in the middle of a scan. The counts of
+       ADC B, and then that of ADC A, stopped for 2 us in the middle of a
+       scan. The counts of
        written and dropped points must follow the rules below, and the
        points on both sides of the gap are read back.
      - R2, second review S3, S4
@@ -142,7 +156,10 @@ simulated time (``+watchdog_us`` changes it).
        last SCK fall. START while a scan runs, START with ABORT, RUN from
        idle and ABORT clearing RUN. A FIT_DONE clear and a result read
        placed by bisection within a cycle of the hardware set and the
-       commit. A reset in a transfer whose remaining 32 bits form a write.
+       commit. Two reads whose data bits are being shifted out when the
+       result commits, which must give the old or the new word whole, one
+       after an even and one after an odd number of reads. A reset in a
+       transfer whose remaining 32 bits form a write.
      - R7, second review S5
    * - ``nearwrap``
      - Case ``nearwrap``: scans around position 2^31 with channel 4 as
@@ -189,6 +206,71 @@ Where the specification leaves a choice, the bench takes these readings:
 * RW registers are read back only in their defined bits.
 * The position frame ends at the end of its twentieth beat.
 * Link frames are not sent in the four clock periods after a reset ends.
+* With two lanes a fit frees its set and commits within 16M + 960 core
+  cycles of the scan's last position frame, the four-lane bound with the
+  pass length doubled. Scans shorter than 138 points back to back lose
+  some, as the interface states, although the shortest possible fit (the
+  accumulation of its passes alone) would not force a loss. The model's
+  ``fitted_scans`` rule, run over every fit time between those two, gives
+  the scans whose fit is fixed, and ``model/gen_cases.py`` stops if a
+  loss-free train could lose one.
+* In the pass that follows every fit, two fits closer than the two reads
+  of ``RES_REF`` (about 4.4 us) would be taken for one. The order and the
+  exact lost-scan count are therefore checked only when the accumulation
+  alone keeps fits more than 6 us apart, which holds for both trains with
+  two lanes. Otherwise ``LOST_SCANS`` must not exceed the scans that no fit
+  showed.
+
+Mutants and coverage
+--------------------
+
+Run ``tb_mut`` (``signoff run signoff/yasp_chip.toml -j 4 --only
+coverage,mutants``) caught 22 of 30 mutants drawn over all modules (bar
+26) and 17 of 20 in control logic (bar 14). Coverage reached
+99.7 % of the RTL's lines and 99.5 % of its branches.
+
+Four survivors of the first draw were answered with new stimulus: the
+``noise`` case (bit 3 of a running sum moved around the accumulator ring),
+the early position frames of ``frames`` (the resampler's wait limit never
+firing), the two reads across a commit in ``spi`` (the core side of the
+SPI slave fetching the read word in every cycle of alternate reads) and
+the stopped clock of ADC A in ``link_reset`` (a history entry written from
+the FIFO's head while no sample is popped). The bar over all modules is
+not met, because the other eight survivors there cannot be caught at the
+pins:
+
+================================== ============================================================
+Survivor                           Reason
+================================== ============================================================
+``yasp_solver.sv:181``, Sc fetched Equivalent. Sc comes from the basis sums, which do not move
+on step 0 instead of step 1        between steps 0 and 1, and its register is not read before
+                                   step 2.
+``yasp_fit_ctrl.sv:313``,          Equivalent. It zeroes the sample address while the solver
+sample address zeroed during the   runs, when no sample is read, and the address is zeroed again
+reference solve                    before the next pass.
+``yasp_divider.sv:65``, running    Equivalent. The branch can then only clear a flag that is
+taken as always set                already clear.
+``yasp_fit_ctrl.sv:257``, fit      Equivalent. The extra position read of an idle engine reaches
+request stuck in the reference     no SRAM, because the scan buffer passes fit reads only to a
+read (control)                     set in fitting.
+``yasp_fit_ctrl.sv:117``, tag      The 14 tag stages are flushed by the clock within any legal
+line not reset (control)           reset (100 ns and the two-cycle release), and what a stale tag
+                                   could touch is zeroed at the start of the next fit.
+``yasp_regs.sv:149``, IRQ_EN       ``IRQ_EN`` takes effect one core cycle later, because the
+written in the cycle after the     address and data of a write stay until the next one. The
+write (control)                    interface gives no time for a write to take effect.
+``yasp_regs.sv:411`` and           Bit 8 (or 6) of a select index is forced, which moves the
+``yasp_fit_lane.sv:36``,           index past the end of the vector. The simulator masks an
+out-of-range select index          out-of-range index to the vector's width and reads the right
+                                   word, so no run can differ.
+``yasp_sync.sv``, bit 2 of the     The write side would see the FIFO full only when a frame ends
+read pointer of FIFO A stuck at 0  before the read of the previous one has come back through the
+                                   synchronizers, about 60 ns. ADC frames are at least 100 ns
+                                   apart, so the FIFO never holds two samples.
+``yasp_clock_gate.sv:9`` and       Scan mode only (``test_mode`` high), which the functional
+``yasp_clock_mux.sv:9``, test      runs hold low.
+inputs stuck
+================================== ============================================================
 
 Running it
 ----------
@@ -199,5 +281,6 @@ from the project root once for each entry of ``plusargs`` in
 cells and SRAM macros complete the design, with ``FUNCTIONAL`` defined. The
 ``reset`` entry adds ``+verilator+rand+reset+2 +verilator+seed+7``, so that
 the chip starts from random register contents. The eight runs simulate
-about 5.3 ms and take about 13 s of processor time together. The bench also
+about 7.3 ms and take about 9 s of processor time together (``train`` is
+the longest, 2.2 ms and 2.8 s). The bench also
 runs in the team's simulator (see ``tools/``).

@@ -219,6 +219,18 @@ def dark(root):
               ctrl=CTRL_START | CTRL_CORR_EN, mark=mark, seed=50)
 
 
+def noise(root):
+    """Every channel dark: offsets and noise only, two scans of 256 points.
+
+    P and Q of a dark channel stay below 2^23, so the solve keeps every bit of
+    them and the low bits of the 40-bit sums reach phase and amplitude.
+    """
+    mark = Mark()
+    mark.amplitude = [0] * 8
+    make_case(root, "noise", scan_len=256, scans_sent=2, scans_expected=2,
+              ctrl=CTRL_RUN | CTRL_CORR_EN, mark=mark, seed=55)
+
+
 def clip(root):
     """Channel 1 clips at +32767 on its crests and channel 6 at -32768 in its troughs."""
     mark = Mark()
@@ -244,17 +256,47 @@ def malformed(root):
               ctrl=CTRL_RUN | CTRL_CORR_EN, events=events, seed=70)
 
 
-def train(root, scan_len, scans_expected):
-    """Four back-to-back scans, four passes with correction.
+def train_fits(scan_len, scans, lanes, passes=4, write_latency=60):
+    """Scans that get a set whatever the fit takes, and the fewest fits.
 
-    With 64 points every scan is fitted. With 32 points the scans after the
-    second that get a set depend on how long a fit really takes (scan 2 or
-    scan 3 is lost, or none), so only the first two are expected. They
-    always take sets 1 and 0.
+    A fit takes at least its passes of accumulation (8 / lanes cycles a
+    point) and frees its set and commits at most 8M * 4 / lanes + 960 cycles
+    after the scan's last position frame enters, so 8M + 960 with four lanes
+    and 16M + 960 with two. Every split of that bound between writing the
+    last point and the fit itself is tried.
     """
-    make_case(root, "train%d" % scan_len, scan_len=scan_len, scans_sent=4,
-              scans_expected=scans_expected, ctrl=CTRL_RUN | CTRL_CORR_EN,
+    cycles = 8 // lanes
+    shortest = passes * cycles * scan_len
+    bound = 4 * cycles * scan_len + 960
+    always = set(range(scans))
+    fewest = scans
+    for latency in range(0, write_latency + 1, 10):
+        for fit_free in range(shortest, bound - latency + 1, 8):
+            for fit_done in range(fit_free, bound - latency + 1, 8):
+                taken = model.fitted_scans(scan_len, scans, fit_free, fit_done, latency)
+                always &= set(taken)
+                fewest = min(fewest, len(taken))
+    return sorted(always), fewest
+
+
+def train(root, scan_len, scans):
+    """Back-to-back scans, four passes with correction, a bank for every scan.
+
+    Whether a scan after the second gets a set depends on how long a fit
+    really takes. The first two always take sets 0 and 1. Scans are all
+    fitted from 64 points with four lanes and from 138 points with two, and
+    shorter trains lose some, so each train is used for the lane count where
+    its outcome is fixed or where it loses scans.
+    """
+    make_case(root, "train%d" % scan_len, scan_len=scan_len, scans_sent=scans,
+              scans_expected=scans, ctrl=CTRL_RUN | CTRL_CORR_EN,
               stage=Stage(start=2000, scan_len=scan_len), seed=80 + scan_len)
+    fitted = {}
+    for lanes in (4, 2):
+        always, fewest = train_fits(scan_len, scans, lanes)
+        print("  %d lanes: scans %s always fitted, at least %d fits" % (lanes, always, fewest))
+        fitted[lanes] = len(always)
+    return fitted
 
 
 def nearwrap(root):
@@ -280,10 +322,12 @@ def main():
     odd(root)
     still(root)
     dark(root)
+    noise(root)
     clip(root)
     malformed(root)
-    train(root, 32, 2)
-    train(root, 64, 4)
+    train(root, 32, 8)
+    if train(root, 64, 8)[4] != 8 or train(root, 160, 6)[2] != 6:
+        sys.exit("a train that must keep every scan loses some")
     nearwrap(root)
 
 
