@@ -7,9 +7,9 @@ EQ_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 EQ_PAD_LIBERTY = $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 PLACED_ODB = $(LAYOUT_RESULTS)/3_place.odb
 
-.PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-clean
+.PHONY: equiv equiv-synth equiv-placed equiv-clean
 
-eqcheck: eqcheck-synth
+equiv: equiv-synth
 
 # The reference is the RTL as word-level cells at the netlist's lane count.
 $(EQ_DIR)/reference/ref.v: $(SYNTH_DIR)/inputs.sha256
@@ -40,7 +40,7 @@ define eqcheck_run
 	if [ $$status -ne 0 ]; then echo "FAIL: eqcheck exit $$status on $(1)"; exit 1; fi
 endef
 
-eqcheck-synth: $(SYNTH_NETLIST) $(EQ_DIR)/reference/ref.v
+equiv-synth: $(SYNTH_NETLIST) $(EQ_DIR)/reference/ref.v
 	$(call eqcheck_run,synth,$(EQ_DIR)/reference/ref.v,$(SYNTH_NETLIST),,)
 
 # The placed netlist, written from the layout database after the layout's own make has brought it up to date.
@@ -58,7 +58,7 @@ $(EQ_DIR)/placed_netlist/yasp_chip.v: layout-place
 
 # The placed netlist is proved against the synthesized one, with scan_en held at 0 and scan_out taken off both,
 # and that one against the RTL: a direct proof against the RTL found no relation between the registers once
-# repair had rebuilt the logic. The layout must have placed exactly the netlist that eqcheck-synth proves.
+# repair had rebuilt the logic. The layout must have placed exactly the netlist that equiv-synth proves.
 $(EQ_DIR)/placed_golden/yasp_chip.v: $(SYNTH_NETLIST) layout-place
 	@mkdir -p $(@D)
 	@cmp -s $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || { echo "FAIL: the layout placed another netlist than $(SYNTH_NETLIST)"; exit 1; }
@@ -66,8 +66,8 @@ $(EQ_DIR)/placed_golden/yasp_chip.v: $(SYNTH_NETLIST) layout-place
 
 NETLIST_GOLDEN_JOB = -e '/^golden_x:/d' -e '/^coarse_cells:/d' -e '/^hints:/d' -e "s|, 'in/ref.v.boxes'||"
 
-eqcheck-placed: eqcheck-synth $(EQ_DIR)/placed_netlist/yasp_chip.v $(EQ_DIR)/placed_golden/yasp_chip.v
+equiv-placed: equiv-synth $(EQ_DIR)/placed_netlist/yasp_chip.v $(EQ_DIR)/placed_golden/yasp_chip.v
 	$(call eqcheck_run,placed,$(EQ_DIR)/placed_golden/yasp_chip.v,$(EQ_DIR)/placed_netlist/yasp_chip.v,scan_en: 0,$(NETLIST_GOLDEN_JOB))
 
-eqcheck-clean:
+equiv-clean:
 	rm -rf $(EQ_DIR)
