@@ -7,8 +7,9 @@ SIGNOFF_CONFIG := signoff/yasp_chip.toml
 
 # Equivalence comes last, since its rules name the netlists of the others.
 include tools/synth.mk
-include $(filter-out tools/synth.mk tools/eqcheck.mk,$(sort $(wildcard tools/*.mk)))
-include tools/eqcheck.mk
+include $(filter-out tools/synth.mk tools/equiv.mk,$(sort $(wildcard tools/*.mk)))
+include tools/equiv.mk
+include scripts/checks.mk
 
 synth: synth-netlist
 place: layout-place
@@ -16,14 +17,15 @@ route: layout-route
 gds: layout-gds
 
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/yasp_chip
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/yasp_chip
+	$(MAKE) --no-print-directory checks check-xprop
 
 # CI: the sources, the lane check, the flow through global placement, the placed netlist against the RTL and the
 # early sign-off of the placed DEF. Further checks join through CI_CHECKS.
-ci: ci-sources check-lanes layout-place check-placed layout-check eqcheck-placed ci-early $(CI_CHECKS)
+ci: ci-sources check-lanes layout-place check-placed layout-check equiv-placed ci-early $(CI_CHECKS)
 
 ci-sources:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # constraints that match nothing, unconstrained endpoints, macro legality and supplies of the placed chip
 check-placed: layout-place
@@ -33,5 +35,5 @@ check-placed: layout-place
 ci-early: layout-place
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(LAYOUT_RESULTS)/3_place.def --out build/signoff/early
 
-clean: layout-clean eqcheck-clean synth-clean
+clean: layout-clean equiv-clean synth-clean
 	rm -rf build/signoff

@@ -82,7 +82,7 @@ consensus term (see the crossings note below).
 Equivalence and constraints
 ---------------------------
 
-The four-lane netlist is equivalent to the RTL (eqcheck, exit 0, mode
+The four-lane netlist is equivalent to the RTL (equivalence checker, exit 0, mode
 replace, five clocks, control rule off). The early sign-off run on it passes
 ``lock``, ``sdc`` and ``constrained`` in both modes and fails one item of
 ``exceptions``: the false path to ``scan_out`` in the functional mode matches
@@ -105,6 +105,6 @@ against the RTL passed for the first placement (exit 0 in 16 s). For a later
 one it found no relation between the registers (exit 2), and with the reset
 named it had not ended after 20 minutes. The placed netlist is therefore
 proved against the synthesized netlist (exit 0, under a second), which is
-proved against the RTL, and ``make eqcheck-placed`` does both. The first
+proved against the RTL, and ``make equiv-placed`` does both. The first
 placement's DEF passed the early sign-off (``SIGNOFF PARTIAL``, four checks
 passed). No routed layout was made here, so there is no hold figure.

@@ -1,0 +1,173 @@
+Layout checks
+=============
+
+The sign-off command judges timing, the power grid, the layout and the
+testbench. A few targets of the specification lie outside what it measures,
+and six short checks of our own cover them. Each prints one PASS or FAIL
+line and exits non-zero on a miss. A missing file or report section, a line
+it cannot parse, a crash or a time-out is a FAIL as well.
+
+``make checks`` runs the five layout checks of ``scripts/checks.mk`` on the
+routed chip. The four-state check runs in the simulator, so its target,
+``make check-xprop``, is in ``tools/checks.mk``. Logs and outputs go to
+``build/checks/``.
+
+========================= ================================ ==================== =============================
+Target                    Check                            Limit                Where the limit comes from
+========================= ================================ ==================== =============================
+``check-capture``         link capture slack and window    slack >= 0 ns        requirements, targets
+                          arrival spread over link pins    <= 0.4 ns            requirements, targets
+``check-clocks``          ``core_clk`` skew                <= 0.6 ns            requirements, targets
+                          ``core_clk`` insertion delay     <= 3.5 ns            requirements, targets
+``check-utilization``     cells and SRAMs over the core    53 %, 50 to 60 %     requirements, targets
+``check-ir-em``           supply current density           the LEF's DC limits  requirements, targets
+``check-scan``            scan shift through each chain    every chain          requirements, verification
+``check-xprop``           control outputs after reset      never X or Z         requirements, verification
+========================= ================================ ==================== =============================
+
+The layout checks take the routed DEF of the base variant unless told
+otherwise:
+
+===================== ================================================================
+Variable              Default
+===================== ================================================================
+``CHECK_DEF``         ``build/flow/results/ihp-sg13g2/yasp_chip/base/6_final.def``
+``CHECK_CHAINS``      ``build/flow/reports/ihp-sg13g2/yasp_chip/base/scan_chains.rpt``
+``CHECK_SIGNOFF_RUN`` ``build/signoff/yasp_chip``, the output of ``make signoff``
+``CHECK_TIMEOUT``     1800 s for each run
+===================== ================================================================
+
+For example, ``make check-capture CHECK_DEF=build/flow/results/ihp-sg13g2/yasp_chip/base/4_cts.def``
+takes the table after the clock tree.
+
+Link capture
+------------
+
+``scripts/capture_table.tcl`` builds the hand-over's per-lane table. It runs
+in OpenROAD, one corner per session (``CORNER=slow`` or ``fast``), on the
+functional constraints. The capture flops of each link pin are found from
+the timing paths that start at the pin, and each is put under the clock
+edge that takes it. For every pin and edge the table gives the worst setup
+and hold slack over both data transitions, and the remaining window, which
+is their sum. A window of 1.6 ns on an ADC pin means that the 3.5 ns of
+valid data at the pins could shrink by 1.6 ns before one of the two checks
+fails.
+
+The arrival spread is the difference between the latest and the earliest
+delay from the pin to its capture flop, across the data and frame pins of a
+link. It is taken per corner, per capture edge and per data transition,
+from the late arrivals, so the derate is alike on every pin. The two edges
+are not compared with each other, because each has its own clock branch and
+data delay.
+
+Parasitics come from ``SPEF_FILE`` when it is set. Otherwise a routed layout
+is extracted with the platform's rules, scaled by 1.11 at the slow corner
+and 0.89 at the fast one, as the sign-off's max and min RC corners are. The
+extraction is kept in ``build/checks/extracted_CORNER.spef`` and reused by
+the clock check while it is newer than the DEF. A placed layout gets the
+placement estimate and ideal clocks, which is only good for trying the
+script. Note that a net named exactly like an instance (the link clock root
+buffers and their outputs) reads back from SPEF as that instance's pins and
+loses its parasitics, so the script renames such nets in its own session
+before extracting.
+
+Each session writes its rows to ``build/checks/capture_CORNER.tsv`` and then
+``build/checks/capture_table.rst`` from the corners that were run on the
+same DEF.
+
+Core clock
+----------
+
+``scripts/clock_report.tcl`` takes every register and SRAM clock pin that a
+clock reaches in the functional mode and reads its arrival from the clock
+pin of the chip, so the pad is included. A sink is timed from the edge that
+triggers it. The skew is the spread of the late arrivals over all sinks of
+``core_clk``, and the insertion delay is the latest of them. The check fails
+unless the clock pins of all six SRAMs are among the sinks, and it fails on
+a layout without a clock tree. The other clocks are listed in
+``build/checks/clock_report_CORNER.rpt`` without a limit.
+
+The timer's own skew report is not used, since it can read far more than
+the spread of the arrivals at the sinks.
+
+Utilization
+-----------
+
+``scripts/utilization.tcl`` adds the standard cells, without fill and decap
+cells, and the SRAMs, and divides by the core area of the DEF. The core is
+sized for 53 % with the starting netlist. Repair, the clock tree and the
+hold buffers add to that, so 50 to 60 % passes, the same window that the
+floorplan check uses on the placed chip.
+
+Current density
+---------------
+
+``scripts/ir_em_check.py`` reads the power grid analysis that the sign-off
+leaves in ``CHECK_SIGNOFF_RUN/ir`` (``VDD`` and ``VSS``, each with a voltage
+and a current file, in amperes) and the DEF it analysed
+(``layout/final.def``). Each segment is matched with the supply wire or via
+of the DEF that holds both its ends. A wire is judged by its current over
+its width against the layer's DC limit in mA/um, and a via by its current
+over its number of cuts. We read the kit's limits on cut layers as the
+current of one cut, because the LEF's own unit (mA per square micrometre of
+cut) would give a Via1 cut only 14 uA. Segments inside cell, pad and SRAM
+pins are counted and reported but not judged, since their metal is the
+cell's own.
+
+The drop of each rail is printed beside the currents at the supply of the
+analysed corner (1.2 V for the typical one, ``--supply`` for another). The
+sign-off judges the drop itself, against the 3 % of the locked limits.
+
+Scan shift
+----------
+
+``scripts/scan_shift_sim.sh`` writes the netlist of the DEF with OpenROAD,
+takes the cell models from the kit's Liberty through Yosys, adds our own
+models of the clock gate and the lockup latch
+(``scripts/scan_shift_sim_cells.v``) and builds
+``scripts/scan_shift_sim_tb.sv`` in Verilator. The SRAMs are empty boxes,
+since shifting never reads them. The testbench holds ``test_mode``,
+``scan_en``, ``rst_n`` and ``spi_cs_n`` high, clocks ``core_clk`` at 40 ns,
+drives ``scan_in`` 12 ns after each rising edge and samples ``scan_out`` 5 ns
+before the next. It sends a different pseudo-random pattern into each chain
+and checks that 256 bits come out of ``scan_out`` after exactly the chain's
+length. A broken chain is reported with its best matching delay.
+
+The lengths come from the flow's chain report. A chain takes one cycle per
+flop, and one more for each run of falling-edge flops inside it (the
+capture flops of the links and the SPI output flop). Such a run takes the
+bit half a cycle early, but the lockup latches on either side of it each
+hold it for one more cycle. A run at the start of a chain, behind
+``scan_in``, adds nothing.
+
+Outputs after reset
+-------------------
+
+``tests/xprop_tb.sv`` runs in the simulator in four states, first on the RTL
+and then on the synthesized netlist with the kit's cell models. It starts
+every clock, asserts ``rst_n`` for its minimum length of 100 ns after four
+link clock periods, releases it and then watches ``irq``, ``spi_miso`` and
+``scan_out`` for 5 us, at every change and at every core clock edge. Any X or
+Z fails the run. ``+reset_ns=N`` shortens the reset, and ``+reset_ns=0``
+leaves it out, which must fail. The check needs an existing netlist, and
+never starts a synthesis.
+
+Results on the latest layout
+----------------------------
+
+The routed base layout, with 9,494 ``core_clk`` sinks and four chains of
+2,672 to 2,673 flops:
+
+===================== ========================================== ======
+Check                 Figure                                     Result
+===================== ========================================== ======
+capture, slow         worst setup 0.617 ns, hold 0.774 ns        PASS
+capture, fast         worst setup 0.927 ns, hold 1.349 ns        PASS
+arrival spread        0.179 ns slow, 0.088 ns fast (ADC link A)  PASS
+``core_clk``, slow    skew 0.399 ns, insertion 2.302 ns          PASS
+``core_clk``, fast    skew 0.172 ns, insertion 0.974 ns          PASS
+utilization           55.4 %                                     PASS
+scan shift            2,672, 2,672, 2,674 and 2,673 cycles       PASS
+outputs after reset   RTL and synthesized netlist                PASS
+current density       no sign-off run with a power analysis yet  not run
+===================== ========================================== ======

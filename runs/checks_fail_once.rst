@@ -1,0 +1,95 @@
+Layout checks seen to fail
+==========================
+
+Each check of ``doc/checks.rst`` was run once on an input that must fail,
+through its make target, before it was trusted with a pass. The passing
+runs were on the routed base layout.
+
+Bad inputs
+----------
+
+The capture table and the clock check were given a placed DEF of the same
+netlist, with placement parasitics and no clock tree. The slow corner of
+the capture table then misses setup on the link pins, because with ideal
+clocks nothing offsets the 0.8 ns of a falling edge through the input pad,
+and the clock check fails on the unbuffered clock nets::
+
+    FAIL: capture table, slow corner: 36 misses, worst setup -0.398 ns, hold 2.287 ns, spread 0.155 ns (limit 0.4), 46 pin edges, estimated from placement, clocks ideal (no tree)
+    PASS: capture table, fast corner: worst setup 0.517 ns, hold 1.941 ns, spread 0.066 ns (limit 0.4), 46 pin edges, estimated from placement, clocks ideal (no tree)
+    FAIL: clock report, core_clk at the slow corner: skew 11.506 ns (limit 0.6), insertion 23.016 ns (limit 3.5), 10732 sinks with 6 SRAMs, estimated from placement, no clock tree
+
+The fast corner still ran after the slow one failed, and the target exited
+with 2. A DEF that does not exist fails every layout check before any
+figure is read::
+
+    FAIL: capture table, slow corner: cannot load the design: ORD-0003
+    FAIL: utilization: no layout build/checks/dev/missing.def
+
+The first message read only the error code. The scripts now test the file
+first and name it, as the utilization line shows.
+
+The current density check was first run with no sign-off output at all, and
+then on a power grid analysis of our own of the routed layout (typical
+corner, default activity), in the sign-off's file format. The second run
+finds rail segments of Metal1 and one TopVia1 array over the LEF's limits::
+
+    FAIL: current density: missing build/signoff/yasp_chip/layout/final.def
+    VSS    Metal1       291371    1.0880    1.00 mA/um      4  2039.14 1081.08
+    VSS    TopVia1       10603    1.6185    1.40 mA/cut     1  2153.08 457.88
+    FAIL: current density: 7 segments over the limit, rails VDD and VSS against the LEF's DC current limits, build/checks/dev/irr
+
+These figures rest on the default activity, not on the workload, so they
+only show that the check reads the files and fails. The same files with
+every limit raised to 100 passed.
+
+For the scan check, the scan input of one flop in the middle of chain 1
+(``u_core.u_fit.u_solver.queue[1][41]``) was tied to its own output in a
+copy of the routed DEF::
+
+    chain 1: 128 of 256 bits wrong after 2672 cycles, its length; best match after 0 cycles with 128 wrong
+    FAIL: scan shift: 1 of 4 chains broken
+
+The four-state check fails on the RTL and on the synthesized netlist when
+the reset is left out (``XPROP_ARGS=+reset_ns=0``), and without a netlist::
+
+    FAIL: unknown outputs: 576 times in 5000 ns after a reset of 0 ns (rtl)
+    FAIL: unknown outputs: no netlist build/synth/none.v
+
+Chain lengths
+-------------
+
+The first scan run on a placed layout failed chain 2 with half its bits
+wrong, while chains 0, 1 and 3 passed. Probing single flops of the chain
+showed that each run of falling-edge flops inside it (the position link's
+and ADC link B's capture flops) costs one cycle more than its flop count.
+The lockup latch in front of the run is transparent while its own clock is
+low, so the falling-edge flop takes the bit that the latch held through the
+high phase, and the latch behind the run holds for a whole cycle too. A
+small circuit of one flop, latch, falling-edge flop, latch and flop gave the
+same four cycles in Verilator and in Icarus Verilog. The chain report counts
+flops, so the script now adds one cycle for each such run, and chain 2 of
+the routed layout passes at 2,674 cycles for 2,672 flops.
+
+========= ====== ==================== ==========================
+Chain     Flops  Falling-edge runs    Shift length, cycles
+========= ====== ==================== ==========================
+0         2,672  0                    2,672
+1         2,672  0                    2,672
+2         2,672  2                    2,674
+3         2,673  0                    2,673
+========= ====== ==================== ==========================
+
+A tester must use these lengths, not the flop counts.
+
+The first run also lost the first bit of chain 3, whose chain starts with
+falling-edge flops, because the clock started low and its first falling
+edge came half a period late. The testbench now starts the clock high.
+
+Not checked
+-----------
+
+The current density check has not yet run on the sign-off's own power
+analysis, because no full sign-off run has been made on a routed layout.
+The lockup latch model lags its output by 1 ps so that a flop capturing on
+the edge that opens it takes the old value; the scan run does not check
+timing, which the sign-off's shift mode does.

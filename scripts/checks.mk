@@ -1,0 +1,60 @@
+# Checks of the layout that the sign-off command does not make
+
+CHECKS_DIR := build/checks
+CHECK_DEF ?= build/flow/results/ihp-sg13g2/yasp_chip/base/6_final.def
+CHECK_CHAINS ?= build/flow/reports/ihp-sg13g2/yasp_chip/base/scan_chains.rpt
+CHECK_SIGNOFF_RUN ?= build/signoff/yasp_chip
+CHECK_TIMEOUT ?= 1800
+
+.PHONY: checks check-capture check-clocks check-utilization check-ir-em check-scan
+
+checks: check-capture check-clocks check-utilization check-ir-em check-scan
+
+# A shell function that runs a check into its log and prints the verdict. A
+# check passes only with exit 0 and a PASS line, so a crash, a time-out or a
+# missing verdict fails. Every corner runs before the recipe gives its status.
+CHECK_RUN = mkdir -p $(CHECKS_DIR); failed=0; \
+	check() { \
+	  name=$$1; log=$(CHECKS_DIR)/$$1.log; shift; status=0; \
+	  timeout $(CHECK_TIMEOUT) "$$@" > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep -E '^(PASS|FAIL):' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$${verdict%%:*}" = PASS ]; then echo "$$verdict"; return; fi; \
+	  echo "$${verdict:-FAIL: $$name ended with exit $$status and no verdict}"; echo "see $$log"; failed=1; \
+	}
+
+# One corner per session. Both scripts extract the parasitics of a routed
+# layout once per corner and reuse them while they are newer than the DEF.
+CHECK_TCL = env DEF_FILE=$(CHECK_DEF) OUT_DIR=$(CHECKS_DIR) openroad -no_init -threads 4 -exit
+
+check-capture:
+	@rm -f $(CHECKS_DIR)/capture_slow.tsv $(CHECKS_DIR)/capture_fast.tsv $(CHECKS_DIR)/capture_table.rst; \
+	$(CHECK_RUN); \
+	for corner in slow fast; do \
+	  check capture_$$corner env CORNER=$$corner $(CHECK_TCL) scripts/capture_table.tcl; \
+	done; \
+	if [ -f $(CHECKS_DIR)/capture_table.rst ]; then echo "table in $(CHECKS_DIR)/capture_table.rst"; fi; \
+	exit $$failed
+
+check-clocks:
+	@$(CHECK_RUN); \
+	for corner in slow fast; do \
+	  check clocks_$$corner env CORNER=$$corner $(CHECK_TCL) scripts/clock_report.tcl; \
+	done; \
+	exit $$failed
+
+check-utilization:
+	@$(CHECK_RUN); \
+	check utilization env DEF_FILE=$(CHECK_DEF) openroad -no_init -exit scripts/utilization.tcl; \
+	exit $$failed
+
+# reads the power grid analysis of a whole sign-off run
+check-ir-em:
+	@$(CHECK_RUN); \
+	check ir_em python3 scripts/ir_em_check.py $(CHECK_SIGNOFF_RUN); \
+	exit $$failed
+
+check-scan:
+	@$(CHECK_RUN); \
+	check scan_shift env DEF_FILE=$(CHECK_DEF) CHAIN_REPORT=$(CHECK_CHAINS) WORK_DIR=$(CHECKS_DIR)/scan \
+	  scripts/scan_shift_sim.sh; \
+	exit $$failed

@@ -1,0 +1,213 @@
+# Clock skew and insertion delay from the sink pins, one corner per session
+
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/checks"}]
+set skew_limit 0.6
+set insertion_limit 3.5
+
+proc fail {message} {
+  global corner
+  puts "FAIL: clock report, $corner corner: $message"
+  exit 1
+}
+
+if {[catch {
+  # views of the corner
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  switch -- $corner {
+    slow {
+      set libs [list sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+      set rc_factor 1.11
+    }
+    fast {
+      set libs [list sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+      set rc_factor 0.89
+    }
+    default {
+      error "unknown corner $corner, not slow or fast"
+    }
+  }
+  foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
+                 $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef \
+                 $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                 $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef] {
+    read_lef $lef
+  }
+  suppress_message STA 1212
+  foreach lib $libs {
+    read_liberty $kit/$lib
+  }
+  if {![file readable $::env(DEF_FILE)]} {
+    error "no layout $::env(DEF_FILE)"
+  }
+  read_def $::env(DEF_FILE)
+  set block [ord::get_db_block]
+
+  # Clocks are propagated once a tree is built. Before that one net still
+  # drives hundreds of clock pins, and its delay would mean nothing.
+  set widest 0
+  foreach net [$block getNets] {
+    set clock_pins 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr clock_pins
+      }
+    }
+    set widest [expr {max($widest, $clock_pins)}]
+  }
+  set tree_built [expr {$widest <= 64}]
+  set ::clock_tree_built $tree_built
+  read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "flow/yasp_func.sdc"}]
+
+  # parasitics: a given SPEF, else extracted from the wires, else estimated
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
+  if {$spef ne ""} {
+    if {![file readable $spef]} {
+      error "no SPEF $spef"
+    }
+    read_spef $spef
+    set parasitics "SPEF $spef"
+  } elseif {$routed} {
+    # The extraction rules are nominal. The slow corner takes them 11% up
+    # and the fast one 11% down, as the sign-off's max and min RC do. An
+    # extraction newer than the layout is reused by the other checks.
+    set spef $out_dir/extracted_$corner.spef
+
+    # A net that shares its name with an instance, such as a clock root
+    # buffer and its output, reads back from SPEF as that instance's pins
+    # and loses its parasitics. Such nets get a suffix in this session.
+    foreach net [$block getNets] {
+      if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+      }
+    }
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(DEF_FILE)]} {
+      file mkdir $out_dir
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+      adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
+      write_spef $spef.[pid]
+      file rename -force $spef.[pid] $spef
+    }
+    read_spef $spef
+    set parasitics "extracted with RC x $rc_factor"
+  } else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
+} message]} {
+  fail "cannot load the design: $message"
+}
+
+# Sinks are register and macro clock pins that the mode's clock reaches.
+# Each is timed from the clock edge that triggers it, which is the earlier
+# of the pin's two arrivals for a rising-edge sink and the later one less
+# half a period for a falling-edge sink. Both use the late arrivals, so the
+# derate is the same on every sink.
+set rows {}
+if {[catch {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set half [expr {[get_property $clock period] / 2.0}]
+    set all {}
+    foreach edge {rise fall} {
+      set latencies {}
+      foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+        set clocks [lmap item [get_property $pin clocks] {get_name $item}]
+        if {$name ni $clocks} {
+          continue
+        }
+        if {[llength $clocks] > 1} {
+          error "[get_full_name $pin] is clocked by [join $clocks {, }]"
+        }
+        set rise [get_property $pin arrival_max_rise]
+        set fall [get_property $pin arrival_max_fall]
+        if {$edge eq "rise"} {
+          set latency [expr {min($rise, $fall)}]
+        } else {
+          set latency [expr {max($rise, $fall) - $half}]
+        }
+        lappend latencies [list $latency [get_full_name $pin]]
+      }
+      if {[llength $latencies] > 0} {
+        lappend rows [list $name $edge {*}[lsort -real -index 0 $latencies]]
+        lappend all {*}$latencies
+      }
+    }
+    if {$name eq "core_clk"} {
+      if {[llength $all] == 0} {
+        error "core_clk reaches no sink"
+      }
+      set core [lsort -real -index 0 $all]
+    }
+  }
+} message]} {
+  fail $message
+}
+if {![info exists core]} {
+  fail "no clock core_clk"
+}
+
+# every SRAM clock pin must be among the core clock's sinks
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  }
+}
+set macro_sinks 0
+foreach item $core {
+  set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $item 1]]]]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    incr macro_sinks
+  }
+}
+if {$macro_sinks != $macros} {
+  fail "core_clk reaches $macro_sinks clock pins of the $macros SRAMs"
+}
+
+proc summary {name edge latencies} {
+  set first [lindex $latencies 0]
+  set last [lindex $latencies end]
+  return [format "%-10s %-5s %6d %9.3f %9.3f %8.3f  %s" $name $edge [llength $latencies] \
+    [lindex $first 0] [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}] [lindex $last 1]]
+}
+
+set report [format "%-10s %-5s %6s %9s %9s %8s  %s" clock edge sinks min_ns max_ns skew_ns latest]
+foreach row $rows {
+  append report "\n" [summary {*}[lrange $row 0 1] [lrange $row 2 end]]
+}
+append report "\n" [summary core_clk both $core]
+file mkdir $out_dir
+set file [open $out_dir/clock_report_$corner.rpt w]
+puts $file "Clock sinks at the $corner corner, $parasitics, [expr {$tree_built ? "" : "no clock tree, "}]layout $::env(DEF_FILE)\n"
+puts $file $report
+close $file
+puts $report
+
+# verdict on the core clock
+set skew [expr {[lindex $core end 0] - [lindex $core 0 0]}]
+set insertion [lindex $core end 0]
+set verdict [format "core_clk at the %s corner: skew %.3f ns (limit %.1f), insertion %.3f ns (limit %.1f), %d sinks with %d SRAMs, %s%s" \
+  $corner $skew $skew_limit $insertion $insertion_limit [llength $core] $macro_sinks $parasitics \
+  [expr {$tree_built ? "" : ", no clock tree"}]]
+if {$skew > $skew_limit || $insertion > $insertion_limit || !$tree_built} {
+  puts "FAIL: clock report, $verdict"
+  exit 1
+}
+puts "PASS: clock report, $verdict"
