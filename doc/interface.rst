@@ -174,10 +174,17 @@ frames are counted but not stored, ``IRQ_STATUS.OVERRUN`` is set and
 fit engine takes a full set when it is idle, and frees it after the last
 read of the last pass.
 
-A fit with four lanes costs at most 8M + 960 core cycles and a scan fills
-in 23N core cycles, so back-to-back scans are all fitted from N = 64
-(four lanes) or N = 138 (two lanes) upwards. Shorter scans back to back
-lose scans, and each loss is reported.
+A fit of four passes frees its set at most 32M / ``FIT_LANES`` + 960 core
+cycles after the scan's last position frame enters the core (8M + 960 with
+four lanes, 16M + 960 with two), and a scan fills in 23N core cycles, so
+back-to-back scans are all fitted from N = 64 (four lanes) or N = 138 (two
+lanes) upwards. The solves between and after the passes take more than 500
+cycles, so shorter scans back to back, down to the length at which a scan
+is shorter than its fit, lose scans, and each loss is reported. The chip
+with two lanes loses two of eight 64-point scans in the testbench's train.
+A frame is delivered once the receiver has seen the rising edge after its
+last beat, so a link clock that stops right after a frame's last falling
+edge holds that frame back until it runs again.
 
 Results and the result lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
