@@ -25,20 +25,21 @@ The core is sized for a starting utilization of 53 %, counting standard
 cells and SRAMs over the core area. Pads are left out, and every flop is
 counted with its scan twin, which replaces it right after the floorplan.
 The script takes the areas from the netlist at every run, so the core
-follows the design. For the netlist of 58,887 cells the numbers are:
+follows the design. For the two-lane netlist of 47,948 cells the numbers
+are:
 
 ============================== ==============
 Item                           Value
 ============================== ==============
-standard cells (11,927 flops)  1,032,600 um2
-scan twins, added area         173,123 um2
+standard cells (10,689 flops)  876,368 um2
+scan twins, added area         155,153 um2
 SRAMs (4 x 512x64, 2 x 512x32) 759,849 um2
-core area at 53 %              3,708,628 um2
-square root                    1,925.78 um
-core side (64 x 30.24 um)      1,935.36 um
-starting utilization           52.5 %
+core area at 53 %              3,379,944 um2
+square root                    1,838.46 um
+core side (61 x 30.24 um)      1,844.64 um
+starting utilization           52.6 %
 core margin                    362.88 um
-die side                       2,662 um
+die side                       2,571 um
 ============================== ==============
 
 The core side is the nearest whole number of 30.24 um steps, which is 8
@@ -72,17 +73,17 @@ upper pair, first order       ``u_set0_ord1`` R0 over  2 x 191.34 um
 lower pair, third order       ``u_set0_ord3`` R0 over  2 x 191.34 um
                               ``u_set1_ord3`` MX
 lane channel in each pair     between the pin edges   300.06 um
-routing slot between pairs    rest of the core side   568.44 um
+routing slot between pairs    rest of the core side   477.72 um
 east channel                  bank to east core edge  40.16 um
 position SRAMs                ``u_set0_pos`` R0 over   2 x 191.34 um
                               ``u_set1_pos`` MX,
-                              100 um west of the bank
-short channel                 between their pin edges 58.14 um
+                              150 um west of the bank
+short channel                 between their pin edges 80.82 um
 ============================= ======================= ==============
 
 The lane channel is 300 um rounded up to whole rows, so both pairs get the
 same channel. Each pair is flush with its core edge, and the routing slot
-takes the rest of the core side (1,935.36 - 2 x 683.46 um). The script
+takes the rest of the core side (1,844.64 - 2 x 683.46 um). The script
 stops when the slot comes out below 40 um. The east channel carries the
 east pad wires past the bank to the slot.
 
@@ -98,11 +99,20 @@ each lane channel (at its west end) and both ends of the short channel are
 soft blockages. All cells must leave the halos and hard blockages free; the
 soft ones may take buffers from repair.
 
+The position SRAMs block the lower four metals across the middle of the
+routing slot, so the wires between the slot and the logic south and north
+of it pass through the gap between them and the bank. That gap is 150 um
+wide, and at both of its ends, where it opens into the slot, a partial
+blockage holds the cells to 40 % density. With a gap of 100 um and no
+partial blockages, global routing overflowed at these ends (layout run 07).
+The short channel between the position SRAMs is 80 um, since their pin
+wires leave it at its ends.
+
 After placing the SRAMs, the script checks their orientations, the east
 channel, the bank's alignment, the halos, the manufacturing grid, the slot
 height and the density left for the cells, and stops the flow on any
-violation. For the netlist of 58,887 cells they need a density of 0.45 in
-the area outside SRAMs and keep-outs, against a placement density of 0.60.
+violation. For the two-lane netlist they need a density of 0.44 in the area outside
+SRAMs and keep-outs, against a placement density of 0.60.
 
 Power grid
 ----------
@@ -143,8 +153,11 @@ placement. The flops are split by height into four chains of equal length,
 chain 0 lowest, which matches the order of the scan pads on the east edge.
 Within a chain the flops of each clock tree form one run, ordered as a
 snake from east to west along the lower half of the chain's band and back
-along the upper half, and the core clock's run comes last. A lockup latch
-(``sg13g2_dllrq_1``, ``RESET_B`` tied high, clocked by the previous flop's
+along the upper half, and the core clock's run comes last. Its first flop
+is taken to the head of the chain, so that every chain starts on the core
+clock's tree: the flow times ``scan_in`` in functional mode only, where a
+first flop on a link or SPI tree has another clock and its hold in shift
+mode would go unrepaired. A lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high, clocked by the previous flop's
 clock) sits between two runs, which also covers a change from the rising to
 the inverted link clock branch. The last flop of a chain is never a
 synchronizer's first stage. ``scan_en`` drives the scan enables through a
@@ -154,8 +167,55 @@ buffer tree of at most eight loads per buffer, built by location, and
 ======= ====== ============== ===========
 Chain   Flops  Lockup latches Clock trees
 ======= ====== ============== ===========
-0       2,981  0              1
-1       2,982  0              1
-2       2,982  7              8
-3       2,982  3              4
+0       2,672  0              1
+1       2,672  4              4
+2       2,672  5              5
+3       2,673  3              3
 ======= ====== ============== ===========
+
+Clock tree
+----------
+
+The core clock tree is built by the flow's tree builder with clusters of
+at most eight loads, the cells' fanout limit. The six SRAM clock pins are
+taken off the clock before the tree is built, because the builder would
+otherwise give them a short tree of their own, about 0.9 ns ahead of the
+registers. Once the tree stands, ``flow/sram_clock.tcl`` hangs each SRAM
+clock pin on a net of the register tree near the pin, one level above the
+leaves, so that the SRAM is clocked about 0.15 ns ahead of the mean
+register latency. That lead gives the SRAM read path a little more time
+and helps hold at the SRAM inputs, and it stays well inside the skew
+budget. After routing, with the sign-off's extraction, the core clock
+reaches its 9,497 sinks within 2.30 to 2.74 ns at the slow corner and 0.95
+to 1.18 ns at the fast corner, against limits of 0.6 ns skew and 3.5 ns
+insertion.
+
+Each link clock drives its capture flops from branches of its own, built by
+``flow/link_clocks.tcl`` after the tree. The clock mux is moved next to the
+link's clock pad before the tree, and a strong buffer behind it drives the
+rest of the domain's tree and the capture branches: a buffer for each group
+of three rising capture flops and an inverter for each group of three
+falling ones. The buffer and inverter sizes are chosen in pairs so that
+both branches take the same time, within 40 ps at either corner. The pad
+passes a falling clock edge about 0.6 ns later than a rising one at the
+slow corner, so the falling capture flops are clocked that much later.
+The sign-off holds the capture flops to within 0.6 ns of the mean clock
+arrival of their whole domain, so the script starts both branches later,
+with buffers in front of them, until the two groups straddle that mean.
+
+Routing, seal ring and fill
+---------------------------
+
+Signals use Metal2 to TopMetal2. For global routing the layers above
+Metal3 keep 85 % of their tracks, and Metal2 and Metal3 keep 35 % and 50 %,
+so that the detailed router can reach the cell and SRAM pins. The bond pads
+only abut their pads' pins, so ``flow/bond_straps.tcl`` joins each pair by
+a TopMetal2 strap, without which extraction stops on the pad nets as open.
+
+The seal ring and the fill are added to the final GDS by
+``scripts/seal_and_fill.py``, which KLayout runs with the kit's device
+library. The seal ring covers the outer 70 um of the die. Fill goes
+inside it, off the SRAMs, pads and bond pads: metal squares on Metal1 to
+Metal5 at the kit's distances from drawn metal, larger ones on the top two
+metals, and Activ squares with GatPoly bars only where no cell stands, since
+no device layer may lie over a cell.

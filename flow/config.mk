@@ -53,6 +53,35 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
+# Setup is repaired to 0.3 ns beyond the period. On the estimated wires of
+# global routing a solver path met by 0.76 ns, and missed by 0.74 ns once
+# routed and extracted at the slow corner, where long nets behind weak
+# gates had grown.
+export SETUP_SLACK_MARGIN = 0.3
+
+# Repair leaves a fifth of each slew and capacitance limit in hand. Without
+# it, a long net across an SRAM passed repair on estimated wires and broke
+# the slew limit once extracted.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# clock tree
+# The cells' fanout limit of 8 binds the clock tree as well.
+export CTS_CLUSTER_SIZE = 8
+
+# Timing is repaired in our own hook, after the constraints are read again
+# with the tree built. The flow no longer knows the SDC's path by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+export LAYOUT_SDC_FILE := $(SDC_FILE)
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
+
+# detailed route
+export POST_DETAIL_ROUTE_TCL = flow/bond_straps.tcl
+
 # Decap cells break rule M1.b next to some cells, so the rows are filled
 # with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

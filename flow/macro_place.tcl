@@ -84,8 +84,8 @@ set narrow_height [microns [[[ord::get_db] findMaster $narrow] getHeight]]
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set lane_channel 300.0
 set east_channel 40.0
-set narrow_channel 60.0
-set narrow_gap 100.0
+set narrow_channel 80.0
+set narrow_gap 150.0
 set pair_height [expr {2 * $wide_height + $lane_channel}]
 set slot [expr {$core_side - 2 * $pair_height}]
 puts [format "Bank: pairs of %.2f um, slot %.2f um in a core of %.2f um" $pair_height $slot $core_side]
@@ -156,6 +156,18 @@ foreach x [list [expr {$narrow_left - $halo}] [expr {$narrow_left + $narrow_widt
     [expr {$x + $mouth + $halo}] [expr {[microns [[$pos(0) getBBox] yMin]] - $halo}]]
 }
 
+# The gap between the position SRAMs and the bank carries the vertical
+# wires past the position SRAMs. Where it opens into the slot, global
+# routing overflowed on Metal2 under a full placement, so the cells there
+# are thinned out.
+set mouth_density 40
+set gap_left [expr {[microns [[$pos(0) getBBox] xMax]] - 50.0}]
+set gap_right [expr {$bank_left - $halo}]
+set lower_edge [microns [[$pos(1) getBBox] yMin]]
+set upper_edge [microns [[$pos(0) getBBox] yMax]]
+create_blockage -max_density $mouth_density -region [list $gap_left [expr {$lower_edge - 60.0}] $gap_right [expr {$lower_edge + 40.0}]]
+create_blockage -max_density $mouth_density -region [list $gap_left [expr {$upper_edge - 40.0}] $gap_right [expr {$upper_edge + 60.0}]]
+
 # Check the result: orientations, sides, alignment, keep-outs, slot and
 # the density left for the cells.
 foreach {inst orientation} [list $ord1(0) $above($wide) $ord1(1) $below($wide) \
@@ -211,7 +223,7 @@ foreach inst [$block getInsts] {
 }
 set blocked 0.0
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
     set box [$blockage getBBox]
     set blocked [expr {$blocked + [microns [$box getDX]] * [microns [$box getDY]]}]
   }

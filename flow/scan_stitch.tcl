@@ -178,6 +178,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend order [snake [dict get $runs $tree]]
   }
 
+  # The chain also opens with one flop of the main tree. The flow times
+  # scan_in against the core clock in functional mode only, where a first
+  # flop on a link or SPI tree takes another clock and its hold goes
+  # unrepaired, though in shift mode it sits behind a tree 2 to 3 ns deep.
+  if {[llength $order] > 1 && [lindex $order end 0 3] eq $main_tree} {
+    set main_run [lindex $order end]
+    set order [concat [list [lrange $main_run 0 0]] [lrange $order 0 end-1] [list [lrange $main_run 1 end]]]
+  }
+
   # move the last flop that is not a synchronizer's first stage to the end
   set last_run [lindex $order end]
   set tree [lindex $last_run 0 3]

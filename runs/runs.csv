@@ -6,3 +6,7 @@ layout_04_first_placement,3e29d6b,place,-0.387,-10.412,-0.672,0.0986,,1267734,66
 synth_lanes4,3e29d6b,synthesis,-1.138,-106.083,,,,987241,57346,"FIT_LANES=4, input stamp 6bc72c785c8c on an uncommitted RTL tree; ideal clocks before repair; logic cells 54605, buffers 2674, ties 2; area is standard cells only; worst path CORDIC iteration shift"
 synth_lanes2,3e29d6b,synthesis,-1.294,-116.624,,,,885422,48548,"FIT_LANES=2 by the top-level parameter, same RTL; logic cells 46531, buffers 1950, ties 2; area is standard cells only"
 synth_default2,9d86ddd,synthesis,-1.330,-129.029,,,,876108,47948,"RTL default FIT_LANES=2 (working tree), stamp d9c05e52fff3; logic 46027, buffers 1854; four lanes on the same sources 56472 cells, logic 54311; equivalent to the RTL"
+layout_05_lanes2_place,b2a47c6,place,-0.290,-10.267,-0.669,,,1090414,54366,"FIT_LANES=2 netlist of 47948 cells (working tree); core_clk +1.106, links -0.29 at ideal clocks; hold -0.669 slow and -0.278 fast before the tree; core 1844.64 um, die 2571 um"
+layout_06_clock_tree,b2a47c6,cts,0.678,0.000,0.100,,,,,"SRAM clock pins on the register tree and own link capture branches: core_clk skew over every sink 1.53 -> 0.35 ns, insertion 2.29 ns (slow, estimated wires); branches matched within 40 ps; hold at the fast corner"
+layout_07_global_route,b2a47c6,grt,0.679,0.000,0.100,1,,,,"overflow 486 -> 1 track: router adjustment 0.15 above Metal3, gap to the position SRAMs 100 -> 150 um with 40 % blockages at its mouths, channel between them 58 -> 80 um; estimated wires"
+layout_08_routed_chip,686c84a,route,-2.505,-2.505,0.050,255,0,1139200,57354,"sign-off slack/clocks/electrical/placement/macros/grid/routing/antenna: all pass but spi_miso in shift (-2.505, pad 4.7 ns into 10 pF from a falling-edge flop); func setup +0.415 slow, hold +0.050 fast; core_clk skew 0.44/0.22 ns, insertion 2.74 ns; link port skew 0.47 of 0.6 ns; DRC means router violations"

@@ -1,0 +1,16 @@
+# Timing repair behind the clock tree
+
+# The constraints are read again with the tree built, so that every clock is
+# propagated and port delays that follow the tree's mean arrival are set
+# from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] link_clocks.tcl]
+detailed_placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,225 @@
+# Seal ring and density fill of the routed chip, run by KLayout:
+#   klayout -n sg13g2 -zz -r scripts/seal_and_fill.py -rd input=IN.gds -rd output=OUT.gds
+# with KLAYOUT_PATH at the kit's klayout folder, so that its device library loads.
+
+import sys
+import time
+
+import pya
+
+LIBRARY = "SG13_dev"
+TILE = 250.0
+
+# Fill shapes go on the filler datatype of each layer, 4 um squares on a
+# 5 um pitch and then 1 um squares on a 1.6 um pitch in what is left. The
+# density rules want every metal at 25 % or more in any 800 um window, and
+# the core's routing layers, kept at the kit's 1.5 to 2 um from drawn metal,
+# stayed at 12 to 24 % there. Metal2 to Metal5 therefore take fill 0.45 um
+# from drawn metal, just over the rule's 0.42 um. Metal1, which the cells
+# fill, keeps the kit's distance.
+METALS = [
+    ("Metal1", 8, 1.5),
+    ("Metal2", 10, 0.45),
+    ("Metal3", 30, 0.45),
+    ("Metal4", 50, 0.45),
+    ("Metal5", 67, 0.45),
+]
+TOP_METALS = [("TopMetal1", 126), ("TopMetal2", 134)]
+FILLER = 22
+NO_FILL = 23
+SLIT = 24
+
+ACTIV = 1
+GATPOLY = 5
+CONT = 6
+PSD = 14
+NWELL = 31
+TRANS = 26
+EDGESEAL = 39
+NO_METAL_FILL = 160
+
+
+def argument(name, default=None):
+    value = globals().get(name, default)
+    if value is None:
+        print(f"seal_and_fill: missing -rd {name}=...")
+        sys.exit(1)
+    return value
+
+
+input_file = argument("input")
+output_file = argument("output")
+start = time.time()
+
+layout = pya.Layout()
+layout.read(input_file)
+top = layout.top_cell()
+dbu = layout.dbu
+die = top.bbox()
+print(f"seal_and_fill: {top.name}, die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um")
+
+
+def layer(number, datatype=0):
+    return layout.layer(number, datatype)
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+# seal ring over the whole die, in the design's own top cell
+library = pya.Library.library_by_name(LIBRARY)
+if library is None:
+    print(f"seal_and_fill: the kit's library {LIBRARY} is not loaded (KLAYOUT_PATH, -n sg13g2)")
+    sys.exit(1)
+declaration = library.layout().pcell_declaration("sealring")
+defaults = {p.name: p.default for p in declaration.get_parameters()}
+edge = float(str(defaults["edgeBox"]).rstrip("u"))
+width = die.width() * dbu - 2 * edge
+height = die.height() * dbu - 2 * edge
+seal = layout.cell(layout.add_pcell_variant(library, declaration.id(), {"w": f"{width}u", "l": f"{height}u"}))
+seal.flatten(True)
+seal.transform(pya.Trans(die.left, die.bottom))
+top.copy_shapes(seal)
+print(f"seal ring: {width + 2 * edge:.2f} x {height + 2 * edge:.2f} um")
+
+# Fill stays inside the ring, and off the SRAMs and pad cells, whose
+# layouts are partly abstract. Device layers also stay off every cell. The
+# fill is built in a cell of its own and copied into the top cell as plain
+# shapes at the end, so the GDS holds the design's cells and nothing else.
+inside = pya.Region(top.begin_shapes_rec(layer(EDGESEAL))).holes()
+inside.merge()
+blocked = pya.Region()
+occupied = pya.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    box = instance.bbox()
+    occupied.insert(box)
+    if name.startswith("RM_IHPSG13") or name.startswith("sg13g2_IOPad") or name.startswith("bondpad"):
+        blocked.insert(box)
+blocked.merge()
+occupied.merge()
+occupied.size(um(1.5))
+
+
+holder = layout.create_cell("fill_holder")
+
+
+def fill_cell(name, shapes):
+    cell = layout.create_cell(name)
+    for number, box in shapes:
+        cell.shapes(layer(number, FILLER)).insert(pya.Box(um(box[0]), um(box[1]), um(box[2]), um(box[3])))
+    return cell
+
+
+metal_fills = {}
+for name, number, distance in METALS:
+    large = fill_cell(f"{name}_fill_large", [(number, (0.0, 0.0, 4.0, 4.0))])
+    small = fill_cell(f"{name}_fill_small", [(number, (0.0, 0.0, 1.0, 1.0))])
+    metal_fills[name] = (large, small)
+top_fills = {}
+for name, number in TOP_METALS:
+    top_fills[name] = fill_cell(f"{name}_fill", [(number, (0.0, 0.0, 5.0, 10.0))])
+
+# One device fill cell holds an Activ square and a GatPoly bar 1.1 um above
+# it, spaced so that neighbouring cells keep 1.6 um between Activ squares
+# and 1.1 um between bars and squares. Device fill stays off every cell.
+device_fill = fill_cell("device_fill", [(ACTIV, (0.0, 0.0, 3.4, 3.4)), (GATPOLY, (-0.25, 4.5, 3.65, 7.5))])
+device_box = pya.Box(um(-0.8), um(-0.55), um(4.2), um(8.05))
+
+# The strips that these leave, 1.1 um away from them, take GatPoly bars
+# and then small Activ squares, each with its own spacing inside its cell.
+poly_fill = fill_cell("poly_fill", [(GATPOLY, (0.0, 0.0, 3.9, 1.4))])
+poly_box = pya.Box(um(-0.55), um(-0.55), um(4.45), um(1.95))
+activ_fill = fill_cell("activ_fill", [(ACTIV, (0.0, 0.0, 2.0, 2.0))])
+activ_box = pya.Box(um(-0.8), um(-0.8), um(2.8), um(2.8))
+
+
+def region_of(numbers, window):
+    found = pya.Region()
+    for number, datatype in numbers:
+        found += pya.Region(top.begin_shapes_rec_overlapping(layer(number, datatype), window))
+    found &= pya.Region(window)
+    found.merge()
+    return found
+
+
+def grown(region, distance):
+    return region.sized(um(distance), um(distance), 2)
+
+
+def fill(region, cell, box, pitch_x, pitch_y, margin):
+    remaining = pya.Region()
+    holder.fill_region(region, cell.cell_index(), box, pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)),
+                    pya.Point(0, 0), None, pya.Vector(um(margin), um(margin)), remaining)
+    return remaining
+
+
+spent = {}
+
+
+def timed(key, begin):
+    spent[key] = spent.get(key, 0.0) + time.time() - begin
+
+
+step = um(TILE)
+margin = um(6.0)
+for x in range(die.left, die.right, step):
+    for y in range(die.bottom, die.top, step):
+        tile = pya.Box(x, y, min(x + step, die.right), min(y + step, die.bottom + die.height()))
+        window = tile.enlarged(margin, margin)
+        free = (inside & pya.Region(tile)) - blocked
+        if free.is_empty():
+            continue
+        transistors = grown(region_of([(TRANS, 0)], window), 1.0)
+
+        for name, number, distance in METALS:
+            begin = time.time()
+            metal = region_of([(number, 0), (number, 2)], window)
+            keep_out = grown(metal, distance) + region_of([(number, NO_FILL), (number, SLIT), (NO_METAL_FILL, 0)], window)
+            space = free - keep_out - transistors
+            large, small = metal_fills[name]
+            left = fill(space, large, pya.Box(0, 0, um(5.0), um(5.0)), 5.0, 5.0, distance)
+            fill(left, small, pya.Box(0, 0, um(1.6), um(1.6)), 1.6, 1.6, 0.0)
+            timed(name, begin)
+
+        for name, number in TOP_METALS:
+            begin = time.time()
+            metal = region_of([(number, 0), (number, 2)], window)
+            keep_out = grown(metal, 3.0) + region_of([(number, NO_FILL), (number, SLIT), (NO_METAL_FILL, 0)], window)
+            space = free - keep_out - grown(region_of([(TRANS, 0)], window), 4.9)
+            fill(space, top_fills[name], pya.Box(0, 0, um(8.05), um(13.05)), 8.05, 13.05, 0.0)
+            timed(name, begin)
+
+        # Activ and GatPoly only where no cell stands. The cells' outlines,
+        # grown by 1.5 um, keep the fill clear of their wells and devices, and
+        # the seal ring's own devices are kept at the kit's distance.
+        begin = time.time()
+        device_space = free - occupied
+        if device_space.is_empty():
+            continue
+        own = pya.Region()
+        for number, datatype in [(ACTIV, 0), (GATPOLY, 0), (CONT, 0), (PSD, 0), (NWELL, 0)]:
+            own += pya.Region(top.shapes(layer(number, datatype))) & pya.Region(window)
+        left = fill(device_space - grown(own, 1.1), device_fill, device_box, 5.0, 8.6, 1.1)
+        left = fill(left, poly_fill, poly_box, 5.0, 2.5, 1.1)
+        fill(left, activ_fill, activ_box, 3.6, 3.6, 0.0)
+        timed("device", begin)
+
+# plain shapes in the top cell, and no cell of the fill left over
+cells = [holder, seal, device_fill, poly_fill, activ_fill] + [cell for pair in metal_fills.values() for cell in pair] + list(top_fills.values())
+indexes = [cell.cell_index() for cell in cells]
+holder.flatten(True)
+top.copy_shapes(holder)
+for index in indexes:
+    if layout.is_valid_cell_index(index):
+        layout.delete_cell(index)
+for number, datatype, name in [(ACTIV, FILLER, "Activ"), (GATPOLY, FILLER, "GatPoly")] + \
+        [(number, FILLER, name) for name, number, _ in METALS] + [(number, FILLER, name) for name, number in TOP_METALS]:
+    print(f"fill {name}: {top.shapes(layer(number, datatype)).size()} shapes")
+
+print("seconds by layer: " + ", ".join(f"{key} {value:.0f}" for key, value in spent.items()))
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(output_file, options)
+print(f"seal_and_fill: wrote {output_file} in {time.time() - start:.0f} s")
