@@ -25,7 +25,7 @@ define layout_def
 	  $(LAYPNR) -no_init -threads $(or $(NUM_CORES),4) -exit $(FLOW_HOME)/scripts/write_def.tcl
 endef
 
-.PHONY: layout-netlist layout-floorplan layout-place layout-timing layout-clocks layout-check layout-picture layout-cts layout-route layout-gds layout-clean
+.PHONY: layout-netlist layout-floorplan layout-place layout-timing layout-clocks layout-check layout-picture layout-routed-picture layout-cts layout-grt layout-route layout-gds layout-seal-fill layout-clean
 
 layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -62,17 +62,40 @@ layout-picture:
 	DEF_FILE=$(LAYOUT_RESULTS)/3_place.def IMAGE_FILE=doc/img/placement.png FLOW_HOME=$(FLOW_HOME) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_picture.tcl
 
+layout-routed-picture:
+	DEF_FILE=$(LAYOUT_RESULTS)/6_final.def IMAGE_FILE=doc/img/layout.png FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
+
 layout-cts: layout-place
 	$(LAYOUT_MAKE) cts
 	$(call layout_def,4_cts)
 
-layout-route: layout-cts
+layout-grt: layout-cts
+	$(LAYOUT_MAKE) grt
+	$(call layout_def,5_1_grt)
+
+layout-route: layout-grt
 	$(LAYOUT_MAKE) route
 	$(call layout_def,5_route)
 
 layout-gds: layout-route
 	$(LAYOUT_MAKE) finish
 	$(call layout_def,6_final)
+	$(MAKE) --no-print-directory layout-seal-fill
+
+# seal ring and density fill, added to the final GDS by KLayout with the kit's
+# device library
+LAYOUT_GDS := $(LAYOUT_RESULTS)/6_final_fill.gds
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+layout-seal-fill: $(LAYOUT_GDS)
+
+$(LAYOUT_GDS): $(LAYOUT_RESULTS)/6_final.gds scripts/seal_and_fill.py
+	rm -f $@
+	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r scripts/seal_and_fill.py \
+	  -rd input=$< -rd output=$@.partial > $(LAYOUT_WORK)/logs/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)/7_seal_fill.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_WORK)/logs/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)/7_seal_fill.log; exit 1; }
+	mv $@.partial $@
 
 layout-clean:
 	rm -rf $(LAYOUT_WORK)/results/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT) \
@@ -85,6 +108,6 @@ REPORT_STAGE ?= 4_cts
 layout-clocks:
 	for corner in slow fast; do \
 	  $(LAYOUT_MAKE) run CORNERS=$$corner REPORT_ODB=$(REPORT_STAGE).odb \
-	    RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clocks_$(REPORT_STAGE)_$$corner > /dev/null || exit 1; \
+	    RUN_SCRIPT=$(abspath flow/clock_arrivals.tcl) RUN_LOG_NAME_STEM=clocks_$(REPORT_STAGE)_$$corner > /dev/null || exit 1; \
 	  cat $(LAYOUT_WORK)/reports/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)/clocks_$(REPORT_STAGE)_$$corner.rpt; \
 	done
