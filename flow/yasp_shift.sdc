@@ -41,3 +41,8 @@ set static_pins [get_ports {rst_n spi_cs_n spi_mosi adc_a_frame adc_a_data[*] ad
 set_max_delay -ignore_clock_latency $shift_period -from $static_pins
 # A pin that does not move has no hold relation to the shift clock.
 set_false_path -hold -from $static_pins
+
+# functional outputs during shift
+# spi_miso comes from a falling-edge flop, so in shift its data leaves half a period after the launch edge. The
+# tester observes only scan_out while the chains shift, and spi_miso carries no chain, so it is not timed here.
+set_false_path -to [get_ports spi_miso]

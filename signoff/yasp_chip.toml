@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/yasp_chip.v"
 def = "build/flow/results/ihp-sg13g2/yasp_chip/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/yasp_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/yasp_chip/base/6_final_fill.gds"
 
 [[mode]]
 name = "func"
