@@ -136,8 +136,12 @@ Case             N      Scans  Contents
                                11 saturated points
 ``malformed``    128    2      malformed ADC A frame, missing ADC B frame and malformed
                                position frame in scan 0, 4 points dropped
-``train32``      32     4 (2)  back-to-back short scans, results of the first two only
-``train64``      64     4      back-to-back scans at the shortest loss-free length
+``noise``        256    2      every channel dark, so the low bits of the sums reach the
+                               results
+``train32``      32     8      back-to-back short scans that lose scans with either lane count
+``train64``      64     8      back-to-back scans at the four-lane loss-free length; with two
+                               lanes they lose scans
+``train160``     160    6      back-to-back scans above the two-lane loss-free length
 ``nearwrap``     128    2      scan 0 centred on position 2^31, reference channel 4
                                (third order), ``PERIOD`` 1,500 high
 ================ ====== ====== ===============================================================
