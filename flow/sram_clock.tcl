@@ -30,6 +30,32 @@ if {$count == 0} {
 set target [expr {$sum / $count - $sram_lead}]
 puts [format "SRAM clocks: register latency %.3f ns over %d pins, target %.3f ns" [expr {$sum / $count}] $count $target]
 
+# The net at the top of a run of clock buffers above a net: the clock pad or
+# mux output for the register tree, a clock gate's output for a gated branch.
+proc clock_tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net $input
+  }
+  return ""
+}
+
 # Candidate nets: driven by a buffer or inverter of the tree that carries
 # the core clock alone, not inverted, with room for one more load.
 set candidates {}
@@ -81,6 +107,11 @@ foreach entry $::sram_clock_pins {
   set scored {}
   foreach candidate $candidates {
     lassign $candidate net arrival x y
+    # A gated branch carries the core clock too, but stops when its gate
+    # closes, so only nets below the pin's own clock net qualify.
+    if {[clock_tree_root $net] ne $original_net} {
+      continue
+    }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$distance > 800.0} {
       continue
