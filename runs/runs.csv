@@ -10,3 +10,4 @@ layout_05_lanes2_place,b2a47c6,place,-0.290,-10.267,-0.669,,,1090414,54366,"FIT_
 layout_06_clock_tree,b2a47c6,cts,0.678,0.000,0.100,,,,,"SRAM clock pins on the register tree and own link capture branches: core_clk skew over every sink 1.53 -> 0.35 ns, insertion 2.29 ns (slow, estimated wires); branches matched within 40 ps; hold at the fast corner"
 layout_07_global_route,b2a47c6,grt,0.679,0.000,0.100,1,,,,"overflow 486 -> 1 track: router adjustment 0.15 above Metal3, gap to the position SRAMs 100 -> 150 um with 40 % blockages at its mouths, channel between them 58 -> 80 um; estimated wires"
 layout_08_routed_chip,686c84a,route,-2.505,-2.505,0.050,255,0,1139200,57354,"sign-off slack/clocks/electrical/placement/macros/grid/routing/antenna: all pass but spi_miso in shift (-2.505, pad 4.7 ns into 10 pF from a falling-edge flop); func setup +0.415 slow, hold +0.050 fast; core_clk skew 0.44/0.22 ns, insertion 2.74 ns; link port skew 0.47 of 0.6 ns; DRC means router violations"
+layout_09_seal_and_fill,686c84a,gds,,,,,5,,,"seal ring and own fill: Activ 35.8 %, GatPoly 15.5 %, Metal1 38.9 %, Metal2 33.1 % (min 35), Metal3-5 43-45 %, top metals 30-38 %; density deck fails M2.j and M2Fil.h-M5Fil.h (core 800 um windows 15-22 %, min 25); 299-353 s; drc column counts failed density rules"

@@ -15,14 +15,15 @@ TILE = 250.0
 # density rules want every metal at 25 % or more in any 800 um window, and
 # the core's routing layers, kept at the kit's 1.5 to 2 um from drawn metal,
 # stayed at 12 to 24 % there. Metal2 to Metal5 therefore take fill 0.45 um
-# from drawn metal, just over the rule's 0.42 um. Metal1, which the cells
-# fill, keeps the kit's distance.
+# from drawn metal, just over the rule's 0.42 um, and last 0.5 um bars along
+# each layer's routing direction go between the wires. Metal1, which the
+# cells fill, keeps the kit's distance.
 METALS = [
-    ("Metal1", 8, 1.5),
-    ("Metal2", 10, 0.45),
-    ("Metal3", 30, 0.45),
-    ("Metal4", 50, 0.45),
-    ("Metal5", 67, 0.45),
+    ("Metal1", 8, 1.5, "horizontal"),
+    ("Metal2", 10, 0.45, "vertical"),
+    ("Metal3", 30, 0.45, "horizontal"),
+    ("Metal4", 50, 0.45, "vertical"),
+    ("Metal5", 67, 0.45, "horizontal"),
 ]
 TOP_METALS = [("TopMetal1", 126), ("TopMetal2", 134)]
 FILLER = 22
@@ -113,10 +114,16 @@ def fill_cell(name, shapes):
 
 
 metal_fills = {}
-for name, number, distance in METALS:
+for name, number, distance, direction in METALS:
     large = fill_cell(f"{name}_fill_large", [(number, (0.0, 0.0, 4.0, 4.0))])
     small = fill_cell(f"{name}_fill_small", [(number, (0.0, 0.0, 1.0, 1.0))])
-    metal_fills[name] = (large, small)
+    if direction == "vertical":
+        bar = fill_cell(f"{name}_fill_bar", [(number, (0.0, 0.0, 0.5, 2.0))])
+        bar_pitch = (0.95, 2.45)
+    else:
+        bar = fill_cell(f"{name}_fill_bar", [(number, (0.0, 0.0, 2.0, 0.5))])
+        bar_pitch = (2.45, 0.95)
+    metal_fills[name] = (large, small, bar, bar_pitch)
 top_fills = {}
 for name, number in TOP_METALS:
     top_fills[name] = fill_cell(f"{name}_fill", [(number, (0.0, 0.0, 5.0, 10.0))])
@@ -173,14 +180,16 @@ for x in range(die.left, die.right, step):
             continue
         transistors = grown(region_of([(TRANS, 0)], window), 1.0)
 
-        for name, number, distance in METALS:
+        for name, number, distance, direction in METALS:
             begin = time.time()
             metal = region_of([(number, 0), (number, 2)], window)
             keep_out = grown(metal, distance) + region_of([(number, NO_FILL), (number, SLIT), (NO_METAL_FILL, 0)], window)
             space = free - keep_out - transistors
-            large, small = metal_fills[name]
+            large, small, bar, (pitch_x, pitch_y) = metal_fills[name]
             left = fill(space, large, pya.Box(0, 0, um(5.0), um(5.0)), 5.0, 5.0, distance)
-            fill(left, small, pya.Box(0, 0, um(1.6), um(1.6)), 1.6, 1.6, 0.0)
+            left = fill(left, small, pya.Box(0, 0, um(1.6), um(1.6)), 1.6, 1.6, distance)
+            if number != 8:
+                fill(left, bar, pya.Box(0, 0, um(pitch_x), um(pitch_y)), pitch_x, pitch_y, 0.0)
             timed(name, begin)
 
         for name, number in TOP_METALS:
@@ -207,7 +216,7 @@ for x in range(die.left, die.right, step):
         timed("device", begin)
 
 # plain shapes in the top cell, and no cell of the fill left over
-cells = [holder, seal, device_fill, poly_fill, activ_fill] + [cell for pair in metal_fills.values() for cell in pair] + list(top_fills.values())
+cells = [holder, seal, device_fill, poly_fill, activ_fill] + [cell for entry in metal_fills.values() for cell in entry[:3]] + list(top_fills.values())
 indexes = [cell.cell_index() for cell in cells]
 holder.flatten(True)
 top.copy_shapes(holder)
@@ -215,7 +224,7 @@ for index in indexes:
     if layout.is_valid_cell_index(index):
         layout.delete_cell(index)
 for number, datatype, name in [(ACTIV, FILLER, "Activ"), (GATPOLY, FILLER, "GatPoly")] + \
-        [(number, FILLER, name) for name, number, _ in METALS] + [(number, FILLER, name) for name, number in TOP_METALS]:
+        [(number, FILLER, name) for name, number, _, _ in METALS] + [(number, FILLER, name) for name, number in TOP_METALS]:
     print(f"fill {name}: {top.shapes(layer(number, datatype)).size()} shapes")
 
 print("seconds by layer: " + ", ".join(f"{key} {value:.0f}" for key, value in spent.items()))
