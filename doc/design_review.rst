@@ -58,14 +58,18 @@ First review
      - The 512x64 macros lie flat, set 0 in R0 above and set 1 in MX below
        each lane channel, pairs stacked on the east with a derived slot of
        at least 40 um.
-     - floorplan check in CI and ``signoff run --early`` on the placed DEF
+     - floorplan check in CI (``scripts/check_floorplan.tcl``, a via on
+       every SRAM supply bar) and ``signoff run --early`` on the placed DEF;
+       the sign-off's macros and grid checks pass on the routed chip
    * - R5
      - The gap between the macro pairs cannot hold the phase generator.
      - medium
      - Only the table copies and the cosine and sine registers sit at the
        channel mouths; the multiply and the basis sums sit beside the
        512x32 macros.
-     - placement picture and placed timing in ``runs/``
+     - placement picture and placed timing in ``runs/``; the placer does
+       not yet keep the lanes inside their channels
+       (``runs/layout_08_routed_chip.rst``)
    * - R6
      - Three fit lanes miss the latency goal (9,212 cycles against 8,000).
      - medium
@@ -94,7 +98,11 @@ First review
      - Inverted branch for the falling-edge capture, matched to about
        50 ps; data delay worked out per edge; spread taken per corner and
        transition.
-     - per-link capture table on the routed chip (not yet run)
+     - per-link capture table (``make check-capture``) on the routed
+       chip: slack positive on every pin, edge and corner, but link B's
+       falling-edge spread is 0.606 ns at the slow corner against 0.4
+       (a miss, listed in ``signoff/pending``); the sign-off's clocks
+       check passes
    * - R10
      - A table entry of -32,768 gives a product of 2^30.
      - low
@@ -106,7 +114,8 @@ First review
      - low
      - Lane channels sized for hold buffers; an early SRAM clock within
        the skew budget may be used.
-     - hold slack at both corners in the first routed run (not yet run)
+     - hold slack at every corner in both modes in the whole sign-off run
+       (``runs/signoff_01.rst``), worst +0.050 ns at the fast corner
 
 Second review
 -------------
