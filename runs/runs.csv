@@ -11,3 +11,4 @@ layout_06_clock_tree,b2a47c6,cts,0.678,0.000,0.100,,,,,"SRAM clock pins on the r
 layout_07_global_route,b2a47c6,grt,0.679,0.000,0.100,1,,,,"overflow 486 -> 1 track: router adjustment 0.15 above Metal3, gap to the position SRAMs 100 -> 150 um with 40 % blockages at its mouths, channel between them 58 -> 80 um; estimated wires"
 layout_08_routed_chip,686c84a,route,-2.505,-2.505,0.050,255,0,1139200,57354,"sign-off slack/clocks/electrical/placement/macros/grid/routing/antenna: all pass but spi_miso in shift (-2.505, pad 4.7 ns into 10 pF from a falling-edge flop); func setup +0.415 slow, hold +0.050 fast; core_clk skew 0.44/0.22 ns, insertion 2.74 ns; link port skew 0.47 of 0.6 ns; DRC means router violations"
 layout_09_seal_and_fill,686c84a,gds,,,,,5,,,"seal ring and own fill: Activ 35.8 %, GatPoly 15.5 %, Metal1 38.9 %, Metal2 33.1 % (min 35), Metal3-5 43-45 %, top metals 30-38 %; density deck fails M2.j and M2Fil.h-M5Fil.h (core 800 um windows 15-22 %, min 25); 299-353 s; drc column counts failed density rules"
+signoff_02,a984562,signoff,,,,,,,,"whole sign-off on the rebuilt layout: gatesim, equiv, rtl, lvs, power, ir (VDD 0.34 %, VSS 0.29 %), slack in both modes and every other layout and timing check pass; mutants open (22 of 30); own checks: link B fall spread 0.606 ns and core_clk skew 0.916 ns at the slow corner"

@@ -40,3 +40,14 @@ Diagnosis and fixes:
 Run 02 repeats the whole run on the rebuilt layout (commit ``a984562``);
 its figures are in ``runs/runs.csv`` and its misses in
 ``signoff/pending``.
+
+Run 02 results, as far as it had got when this record was written: lock,
+design, size, structure, placement, grid, bench, antenna, electrical,
+parasitics, slack (39 items, both modes, every corner), corners, macros,
+coverage, crossings, equiv, clocks, constrained, exceptions, sdc, power,
+routing, gatesim (16 of 16), ir (VDD 0.34 %, VSS 0.29 %), rtl (7 of 7, 447
+of 33,703 points on 20,000 random cycles) and lvs (25 of 25) passed;
+mutants stayed open at 22 of 30. The kit's DRC deck, with the density
+rules, had been running for over 30 minutes and had not finished; the fill
+is known to leave Metal2 to Metal5 under the density rules
+(``runs/layout_09_seal_and_fill.rst``), so DRC is listed as open.
