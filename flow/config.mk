@@ -78,6 +78,7 @@ export LAYOUT_SDC_FILE := $(SDC_FILE)
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
 
 # detailed route
 export POST_DETAIL_ROUTE_TCL = flow/bond_straps.tcl

@@ -12,5 +12,6 @@ source [file join [file dirname [info script]] link_clocks.tcl]
 detailed_placement
 
 repair_timing_helper
+source [file join [file dirname [info script]] capture_data.tcl]
 detailed_placement
 check_placement -verbose
