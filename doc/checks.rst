@@ -81,11 +81,23 @@ Core clock
 ``scripts/clock_report.tcl`` takes every register and SRAM clock pin that a
 clock reaches in the functional mode and reads its arrival from the clock
 pin of the chip, so the pad is included. A sink is timed from the edge that
-triggers it. The skew is the spread of the late arrivals over all sinks of
-``core_clk``, and the insertion delay is the latest of them. The check fails
-unless the clock pins of all six SRAMs are among the sinks, and it fails on
-a layout without a clock tree. The other clocks are listed in
-``build/checks/clock_report_CORNER.rpt`` without a limit.
+triggers it. The insertion delay is the latest of these arrivals.
+
+The input pad passes a falling edge about 0.6 ns later than a rising one at
+the slow corner (0.62 ns on every clock pad). That narrows the clock's high
+phase, which the sign-off's timing of every half-cycle path already takes
+into account, but it is not a property of the tree. The skew is therefore
+the spread of the tree delays, each sink measured from the same edge at the
+pad's output (``u_pad_core_clk/p2c``). For the 9,494 rising-edge sinks this
+is the same figure as the spread of their arrivals. The three scan lockup
+latches of ``core_clk`` open on the falling edge, and taken from the rising
+edge they would add the pad's 0.62 ns to the skew. The report lists both
+edges apart, the pad's delay for each edge, and the tree delay over every
+sink.
+
+The check fails unless the clock pins of all six SRAMs are among the sinks,
+and it fails on a layout without a clock tree. The other clocks are listed
+in ``build/checks/clock_report_CORNER.rpt`` without a limit.
 
 The timer's own skew report is not used, since it can read far more than
 the spread of the arrivals at the sinks.

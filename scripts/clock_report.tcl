@@ -119,11 +119,31 @@ if {[catch {
 # of the pin's two arrivals for a rising-edge sink and the later one less
 # half a period for a falling-edge sink. Both use the late arrivals, so the
 # derate is the same on every sink.
+#
+# The input pad passes a falling edge about 0.55 ns later than a rising one
+# at the slow corner. That shortens the high phase but is not skew, so the
+# tree's skew takes each sink from the same edge at the pad's output, and
+# the insertion delay is taken from the chip's clock pin.
+proc pad_output {clock} {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  set pin [get_pins -quiet u_pad_$port/p2c]
+  if {[llength $pin] != 1} {
+    error "no input pad u_pad_$port on the clock pin $port"
+  }
+  return $pin
+}
+
+# The timer builds its graph on the first report, and a pin's arrival
+# cannot be read before that.
 set rows {}
 if {[catch {
+  report_worst_slack -max
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set half [expr {[get_property $clock period] / 2.0}]
+    set root [pad_output $clock]
+    set root_delay(rise) [get_property $root arrival_max_rise]
+    set root_delay(fall) [expr {[get_property $root arrival_max_fall] - $half}]
     set all {}
     foreach edge {rise fall} {
       set latencies {}
@@ -142,18 +162,21 @@ if {[catch {
         } else {
           set latency [expr {max($rise, $fall) - $half}]
         }
-        lappend latencies [list $latency [get_full_name $pin]]
+        lappend latencies [list $latency [get_full_name $pin] [expr {$latency - $root_delay($edge)}]]
       }
       if {[llength $latencies] > 0} {
         lappend rows [list $name $edge {*}[lsort -real -index 0 $latencies]]
         lappend all {*}$latencies
       }
     }
+    set pad_rows($name) [format "%-10s %9.3f %9.3f %9.3f  %s" $name $root_delay(rise) $root_delay(fall) \
+      [expr {$root_delay(fall) - $root_delay(rise)}] [get_full_name $root]]
     if {$name eq "core_clk"} {
       if {[llength $all] == 0} {
         error "core_clk reaches no sink"
       }
       set core [lsort -real -index 0 $all]
+      set core_tree [lsort -real -index 2 $all]
     }
   }
 } message]} {
@@ -181,18 +204,27 @@ if {$macro_sinks != $macros} {
   fail "core_clk reaches $macro_sinks clock pins of the $macros SRAMs"
 }
 
-proc summary {name edge latencies} {
+proc summary {name edge latencies {index 0}} {
   set first [lindex $latencies 0]
   set last [lindex $latencies end]
   return [format "%-10s %-5s %6d %9.3f %9.3f %8.3f  %s" $name $edge [llength $latencies] \
-    [lindex $first 0] [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}] [lindex $last 1]]
+    [lindex $first $index] [lindex $last $index] [expr {[lindex $last $index] - [lindex $first $index]}] [lindex $last 1]]
 }
 
-set report [format "%-10s %-5s %6s %9s %9s %8s  %s" clock edge sinks min_ns max_ns skew_ns latest]
+set report "Arrivals from the chip's clock pin, by the edge that triggers each sink\n\n"
+append report [format "%-10s %-5s %6s %9s %9s %8s  %s" clock edge sinks min_ns max_ns skew_ns latest]
 foreach row $rows {
   append report "\n" [summary {*}[lrange $row 0 1] [lrange $row 2 end]]
 }
 append report "\n" [summary core_clk both $core]
+append report "\n\nInput pad delay of each edge\n\n"
+append report [format "%-10s %9s %9s %9s  %s" clock rise_ns fall_ns fall-rise pad_output]
+foreach name [lsort [array names pad_rows]] {
+  append report "\n" $pad_rows($name)
+}
+append report "\n\nTree delay from the pad's output over every sink of core_clk, each from its own edge\n\n"
+append report [format "%-10s %-5s %6s %9s %9s %8s  %s" clock edge sinks min_ns max_ns skew_ns latest]
+append report "\n" [summary core_clk tree $core_tree 2]
 file mkdir $out_dir
 set file [open $out_dir/clock_report_$corner.rpt w]
 puts $file "Clock sinks at the $corner corner, $parasitics, [expr {$tree_built ? "" : "no clock tree, "}]layout $::env(DEF_FILE)\n"
@@ -201,7 +233,7 @@ close $file
 puts $report
 
 # verdict on the core clock
-set skew [expr {[lindex $core end 0] - [lindex $core 0 0]}]
+set skew [expr {[lindex $core_tree end 2] - [lindex $core_tree 0 2]}]
 set insertion [lindex $core end 0]
 set verdict [format "core_clk at the %s corner: skew %.3f ns (limit %.1f), insertion %.3f ns (limit %.1f), %d sinks with %d SRAMs, %s%s" \
   $corner $skew $skew_limit $insertion $insertion_limit [llength $core] $macro_sinks $parasitics \
