@@ -85,6 +85,7 @@
       "+test=train",
       "+test=link_reset",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=fit_reset",
       "+test=spi",
       "+test=nearwrap"
     ]

@@ -38,10 +38,17 @@ Pin                       Edge    Dir    Function
 ``scan_out[3:0]``         east    out    scan chain outputs
 ========================= ======= ====== ==============================================
 
+``core_clk`` runs without a break whenever ``rst_n`` is high. A link clock
+may stop between frames (see Links), and ``spi_sck`` runs only during a
+transfer.
+
 ``test_mode`` and ``scan_en`` must be held low in functional operation. In
 scan shift (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop is clocked
 from ``core_clk`` at up to 25 MHz, the reset synchronizers are bypassed so
-that ``rst_n`` acts directly, and every clock gate is open.
+that ``rst_n`` acts directly, and every clock gate is open. Only the shift
+from ``scan_in`` to ``scan_out`` is defined with ``test_mode`` high; ``irq``,
+``spi_miso`` and the link and SPI pins have no function until a chip reset
+with ``test_mode`` low.
 The tester gives ``scan_in`` and takes ``scan_out`` with 12 ns outside the
 chip each (30 % of the 40 ns shift period), and ``scan_in`` may change at
 the clock edge. The four chains have about equal length, and their order

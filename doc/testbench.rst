@@ -148,13 +148,24 @@ simulated time (``+watchdog_us`` changes it).
        link error. A chip reset releases 100 ns later, at the same offset
        from the next frame.
      - requirements on resets
+   * - ``fit_reset``
+     - Case ``clip`` with ``rst_n`` low for 100 ns while its fit runs,
+       once in each pass and once in the full solve. The first and last
+       resets start 0.5 ns after a core clock edge, so that 11 edges fall
+       inside them, and the second 0.5 ns before one, so that 12 do. The
+       fit must not have completed before the reset, the reset values
+       must follow it, and the case run again without another reset must
+       give the model's bank.
+     - requirements on resets
    * - ``spi``
      - Reset value of every register and 0 from unused addresses, writes to
        unused addresses and unknown commands ignored, a write cut short
        ignored, bits after a write ignored. A write of every register kind
        (RW, each CTRL bit, W1C, counters) with the chip select rising at the
-       last SCK fall. START while a scan runs, START with ABORT, RUN from
-       idle and ABORT clearing RUN. A FIT_DONE clear and a result read
+       last SCK fall. With LINK_ERR set, ``irq`` must be low while LINK_ERR
+       is not enabled, high while it is, and low once it is cleared. START
+       while a scan runs, START with ABORT, RUN from idle and ABORT
+       clearing RUN. A FIT_DONE clear and a result read
        placed by bisection within a cycle of the hardware set and the
        commit. Two reads whose data bits are being shifted out when the
        result commits, which must give the old or the new word whole, one
@@ -224,10 +235,10 @@ Where the specification leaves a choice, the bench takes these readings:
 Mutants and coverage
 --------------------
 
-Run ``tb_mut`` (``signoff run signoff/yasp_chip.toml -j 4 --only
-coverage,mutants``) caught 22 of 30 mutants drawn over all modules (bar
-26) and 17 of 20 in control logic (bar 14). Coverage reached
-99.7 % of the RTL's lines and 99.5 % of its branches.
+Run ``mut2`` (``signoff run signoff/yasp_chip.toml -j 4 --only
+bench,coverage,mutants``) caught 22 of 30 mutants drawn over all modules
+(bar 26) and 17 of 20 in control logic (bar 14). Coverage reached 99.7 %
+of the RTL's lines and 99.5 % of its branches.
 
 Four survivors of the first draw were answered with new stimulus: the
 ``noise`` case (bit 3 of a running sum moved around the accumulator ring),
@@ -235,41 +246,66 @@ the early position frames of ``frames`` (the resampler's wait limit never
 firing), the two reads across a commit in ``spi`` (the core side of the
 SPI slave fetching the read word in every cycle of alternate reads) and
 the stopped clock of ADC A in ``link_reset`` (a history entry written from
-the FIFO's head while no sample is popped). The bar over all modules is
-not met, because the other eight survivors there cannot be caught at the
-pins:
+the FIFO's head while no sample is popped). The ``fit_reset`` run and the
+``irq`` checks of ``spi`` were written for the survivors below. Every
+survivor still passes all runs, and none can be told apart from the design
+at the pins, for the reasons in the table, so the bar over all modules is
+not met:
 
 ================================== ============================================================
 Survivor                           Reason
 ================================== ============================================================
-``yasp_solver.sv:181``, Sc fetched Equivalent. Sc comes from the basis sums, which do not move
-on step 0 instead of step 1        between steps 0 and 1, and its register is not read before
-                                   step 2.
-``yasp_fit_ctrl.sv:313``,          Equivalent. It zeroes the sample address while the solver
-sample address zeroed during the   runs, when no sample is read, and the address is zeroed again
-reference solve                    before the next pass.
-``yasp_divider.sv:65``, running    Equivalent. The branch can then only clear a flag that is
-taken as always set                already clear.
-``yasp_fit_ctrl.sv:257``, fit      Equivalent. The extra position read of an idle engine reaches
-request stuck in the reference     no SRAM, because the scan buffer passes fit reads only to a
-read (control)                     set in fitting.
-``yasp_fit_ctrl.sv:117``, tag      The 14 tag stages are flushed by the clock within any legal
-line not reset (control)           reset (100 ns and the two-cycle release), and what a stale tag
-                                   could touch is zeroed at the start of the next fit.
+``yasp_solver.sv:181``, Sc fetched Equivalent. Sc comes from the basis sums, which move only on
+on step 0 instead of step 1        a point of the pass or on a rotate step, and the first
+                                   rotate step of a round is step 11. So Sc is the same in
+                                   steps 0 and 1, and its register is not read before step 2.
+``yasp_fit_ctrl.sv:313``, sample   Equivalent. No sample is read while the reference solve
+address zeroed during the          runs, so the zeroed address reaches only the address pins of
+reference solve                    the fitting set's macros, with their read and write enables
+                                   low. The address is zeroed again before the next pass.
+``yasp_divider.sv:65``, running    Equivalent. The branch then also runs while the divider is
+taken as always set                idle, where it can only clear running, which is already
+                                   clear.
+``yasp_fit_ctrl.sv:257``, fit      Equivalent. The extra position read of an idle engine
+request stuck in the reference     reaches no SRAM, because the scan buffer passes fit reads
+read (control)                     only to a set in fitting or to the set acknowledged in that
+                                   cycle, and an idle engine has neither.
+``yasp_fit_ctrl.sv:117``, tag line Equivalent. While the reset holds the issue logic idle, the
+not reset (control)                line shifts in empty tags. A reset of 100 ns holds 11 or 12
+                                   core clock edges and its release two more, so with two lanes
+                                   the last of the 14 stages can still hold a tag from before
+                                   the reset in the first cycle after it (``fit_reset`` places
+                                   a reset so). That tag can only move the sum rings and
+                                   half-scan copies of an idle engine, and every fit starts
+                                   each sum from zero at its first point and copies the
+                                   half-scan sums again at its middle point.
 ``yasp_regs.sv:149``, IRQ_EN       ``IRQ_EN`` takes effect one core cycle later, because the
 written in the cycle after the     address and data of a write stay until the next one. The
-write (control)                    interface gives no time for a write to take effect.
+write (control)                    interface gives no time for a write to take effect, and the
+                                   synchronizer of the write toggle moves it by a cycle in the
+                                   chip anyway, so no check at the pins can tell the two apart.
+                                   ``irq`` still follows ``IRQ_EN``, as ``spi`` checks.
 ``yasp_regs.sv:411`` and           Bit 8 (or 6) of a select index is forced, which moves the
-``yasp_fit_lane.sv:36``,           index past the end of the vector. The simulator masks an
-out-of-range select index          out-of-range index to the vector's width and reads the right
-                                   word, so no run can differ.
-``yasp_sync.sv``, bit 2 of the     The write side would see the FIFO full only when a frame ends
-read pointer of FIFO A stuck at 0  before the read of the previous one has come back through the
-                                   synchronizers, about 60 ns. ADC frames are at least 100 ns
-                                   apart, so the FIFO never holds two samples.
-``yasp_clock_gate.sv:9`` and       Scan mode only (``test_mode`` high), which the functional
-``yasp_clock_mux.sv:9``, test      runs hold low.
-inputs stuck
+``yasp_fit_lane.sv:36``,           index out of the vector. Verilator cuts the index to the
+out-of-range select index          bits that the vector's width needs and reads the right word,
+                                   so no run of the sign-off's bench can differ. A four-state
+                                   simulator reads X there.
+``yasp_sync.sv``, bit 2 of the     The write side then misjudges full only while it sees an
+read pointer of FIFO A stuck at 0  unread entry. With read pointer 4 three entries look full,
+                                   with 5 one entry does, and at 6 and 7 a full FIFO is missed.
+                                   The core pops every entry within three core cycles of its
+                                   write, and the pop is back through the write side's
+                                   synchronizers within 60 ns of the write, while complete ADC
+                                   frames are at least 100 ns apart. So every frame finds the
+                                   FIFO empty. Only a core clock that stops or runs far slower
+                                   could fill it, and the interface runs it at 115 MHz.
+``yasp_clock_gate.sv:9`` and       Test mode only. The interface defines test mode only as scan
+``yasp_clock_mux.sv:9``, test      shift, through chains that the layout stitches, and gives no
+inputs stuck                       value for ``irq`` or ``spi_miso`` while it shifts. The RTL
+                                   ties ``scan_out`` low, so no check at its pins can see
+                                   these. The scan shift simulation of the routed netlist
+                                   shifts through every chain, where a stuck clock input or a
+                                   closed gate would break one.
 ================================== ============================================================
 
 Running it
@@ -280,7 +316,7 @@ from the project root once for each entry of ``plusargs`` in
 ``design.json``, appending ``+period_ns``. The kit's models of the pads,
 cells and SRAM macros complete the design, with ``FUNCTIONAL`` defined. The
 ``reset`` entry adds ``+verilator+rand+reset+2 +verilator+seed+7``, so that
-the chip starts from random register contents. The eight runs simulate
-about 7.3 ms and take about 9 s of processor time together (``train`` is
-the longest, 2.2 ms and 2.8 s). The bench also
+the chip starts from random register contents. The nine runs simulate
+about 8.0 ms and take about 10.5 s of processor time together (``train``
+is the longest, 2.2 ms and 2.8 s). The bench also
 runs in the team's simulator (see ``tools/``).
