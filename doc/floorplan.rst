@@ -203,6 +203,14 @@ The sign-off holds the capture flops to within 0.6 ns of the mean clock
 arrival of their whole domain, so the script starts both branches later,
 with buffers in front of them, until the two groups straddle that mean.
 
+The data side is matched too. Hold repair buffers only the link data pins
+that need it, so on the layout of commit ``a984562`` one data pin of ADC
+link B reached its falling capture flop 0.6 ns ahead of the others at the
+slow corner. ``flow/capture_data.tcl`` measures the delay from each link
+pin to each of its capture flops and puts delay cells in front of the
+flops that are more than 0.1 ns early, after the repair behind the tree
+and again after the router's own repair (``flow/post_global_route.tcl``).
+
 Routing, seal ring and fill
 ---------------------------
 
@@ -215,7 +223,11 @@ a TopMetal2 strap, without which extraction stops on the pad nets as open.
 The seal ring and the fill are added to the final GDS by
 ``scripts/seal_and_fill.py``, which KLayout runs with the kit's device
 library. The seal ring covers the outer 70 um of the die. Fill goes
-inside it, off the SRAMs, pads and bond pads: metal squares on Metal1 to
-Metal5 at the kit's distances from drawn metal, larger ones on the top two
-metals, and Activ squares with GatPoly bars only where no cell stands, since
-no device layer may lie over a cell.
+inside it, off the pads and bond pads, and off the SRAMs on the layers
+that the SRAMs use (Metal1 to Metal4). Open ground takes 4 um metal squares
+on a 6 um pitch. Between the wires of the core, where a lattice rarely fits,
+the fill is drawn from the free space itself: 0.44 um from drawn metal, cut
+into pieces of at most 5 um by a grid of 0.46 um lanes, and kept only where
+a 1 um square fits. The top two metals take larger squares, and Activ
+squares with GatPoly bars go only where no cell stands, since no device
+layer may lie over a cell.

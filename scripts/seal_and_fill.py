@@ -10,21 +10,27 @@ import pya
 LIBRARY = "SG13_dev"
 TILE = 250.0
 
-# Fill shapes go on the filler datatype of each layer, 4 um squares on a
-# 5 um pitch and then 1 um squares on a 1.6 um pitch in what is left. The
-# density rules want every metal at 25 % or more in any 800 um window, and
-# the core's routing layers, kept at the kit's 1.5 to 2 um from drawn metal,
-# stayed at 12 to 24 % there. Metal2 to Metal5 therefore take fill 0.45 um
-# from drawn metal, just over the rule's 0.42 um, and last 0.5 um bars along
-# each layer's routing direction go between the wires. Metal1, which the
-# cells fill, keeps the kit's distance.
+# Fill shapes go on the filler datatype of each layer. The density rules want
+# every metal at 25 % or more in any 800 um window, and a lattice of squares
+# left the core's routing layers at 15 to 22 %, since the tracks are 0.42 and
+# 0.48 um apart and a lattice rarely lines up with the gaps between wires.
+# Open ground, where a square of the pitch fits, therefore takes 4 um squares,
+# on a 5.5 um pitch (53 %) on Metal1 and Metal2, which the routing leaves
+# nearly empty, and on a 6 um pitch (44 %) above, which keeps those layers
+# well under their 60 % maximum over the die. The rest is filled as drawn: the free space, 0.44 um from drawn
+# metal, cut by a 5 um grid of 0.46 um lanes and kept only where a 1 um
+# square fits. That meets the filler rules (width 1 to 5 um, 0.42 um to fill
+# and to metal). Metal1, which the cells fill, keeps 1.5 um from drawn metal.
 METALS = [
-    ("Metal1", 8, 1.5, "horizontal"),
-    ("Metal2", 10, 0.45, "vertical"),
-    ("Metal3", 30, 0.45, "horizontal"),
-    ("Metal4", 50, 0.45, "vertical"),
-    ("Metal5", 67, 0.45, "horizontal"),
+    ("Metal1", 8, 1.5, 5.5),
+    ("Metal2", 10, 0.44, 5.5),
+    ("Metal3", 30, 0.44, 6.0),
+    ("Metal4", 50, 0.44, 6.0),
+    ("Metal5", 67, 0.44, 6.0),
 ]
+FILL_GAP = 0.46
+FILL_GRID = 5.0
+FILL_MIN = 1.0
 TOP_METALS = [("TopMetal1", 126), ("TopMetal2", 134)]
 FILLER = 22
 NO_FILL = 23
@@ -91,6 +97,7 @@ print(f"seal ring: {width + 2 * edge:.2f} x {height + 2 * edge:.2f} um")
 inside = pya.Region(top.begin_shapes_rec(layer(EDGESEAL))).holes()
 inside.merge()
 blocked = pya.Region()
+pads = pya.Region()
 occupied = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
@@ -98,7 +105,10 @@ for instance in top.each_inst():
     occupied.insert(box)
     if name.startswith("RM_IHPSG13") or name.startswith("sg13g2_IOPad") or name.startswith("bondpad"):
         blocked.insert(box)
+    if name.startswith("sg13g2_IOPad") or name.startswith("bondpad"):
+        pads.insert(box)
 blocked.merge()
+pads.merge()
 occupied.merge()
 occupied.size(um(1.5))
 
@@ -113,17 +123,9 @@ def fill_cell(name, shapes):
     return cell
 
 
-metal_fills = {}
-for name, number, distance, direction in METALS:
-    large = fill_cell(f"{name}_fill_large", [(number, (0.0, 0.0, 4.0, 4.0))])
-    small = fill_cell(f"{name}_fill_small", [(number, (0.0, 0.0, 1.0, 1.0))])
-    if direction == "vertical":
-        bar = fill_cell(f"{name}_fill_bar", [(number, (0.0, 0.0, 0.5, 2.0))])
-        bar_pitch = (0.95, 2.45)
-    else:
-        bar = fill_cell(f"{name}_fill_bar", [(number, (0.0, 0.0, 2.0, 0.5))])
-        bar_pitch = (2.45, 0.95)
-    metal_fills[name] = (large, small, bar, bar_pitch)
+metal_squares = {}
+for name, number, distance, pitch in METALS:
+    metal_squares[name] = fill_cell(f"{name}_fill", [(number, (0.0, 0.0, 4.0, 4.0))])
 top_fills = {}
 for name, number in TOP_METALS:
     top_fills[name] = fill_cell(f"{name}_fill", [(number, (0.0, 0.0, 5.0, 10.0))])
@@ -162,6 +164,34 @@ def fill(region, cell, box, pitch_x, pitch_y, margin):
     return remaining
 
 
+def opened(region, size):
+    half = um(size / 2)
+    return region.sized(-half, -half, 2).sized(half, half, 2)
+
+
+def drawn_fill(region, tile):
+    """Fill shapes of 1 to 5 um, drawn from the free region itself."""
+    lanes = pya.Region()
+    gap = um(FILL_GAP)
+    step = um(FILL_GRID)
+    for x in range(die.left + (tile.left - die.left) // step * step, tile.right, step):
+        lanes.insert(pya.Box(x, tile.bottom, x + gap, tile.top))
+    for y in range(die.bottom + (tile.bottom - die.bottom) // step * step, tile.top, step):
+        lanes.insert(pya.Box(tile.left, y, tile.right, y + gap))
+    shapes = opened(opened(region, FILL_MIN) - lanes, FILL_MIN)
+
+    # Corners where two pieces nearly meet are cut back until the width and
+    # space rules hold.
+    for _ in range(4):
+        bad = pya.Region()
+        for pair in list(shapes.width_check(um(FILL_MIN)).each()) + list(shapes.space_check(um(0.42)).each()):
+            bad.insert(pair.bbox().enlarged(um(0.5), um(0.5)))
+        if bad.is_empty():
+            return shapes
+        shapes = opened(shapes - bad, FILL_MIN)
+    raise RuntimeError(f"fill in tile {tile} keeps breaking the width or space rule")
+
+
 spent = {}
 
 
@@ -175,21 +205,23 @@ for x in range(die.left, die.right, step):
     for y in range(die.bottom, die.top, step):
         tile = pya.Box(x, y, min(x + step, die.right), min(y + step, die.bottom + die.height()))
         window = tile.enlarged(margin, margin)
+        inner = tile.enlarged(-um(FILL_GAP / 2), -um(FILL_GAP / 2))
         free = (inside & pya.Region(tile)) - blocked
-        if free.is_empty():
+        metal_free = (inside & pya.Region(inner)) - blocked
+        upper_free = (inside & pya.Region(inner)) - pads
+        if (free + upper_free).is_empty():
             continue
         transistors = grown(region_of([(TRANS, 0)], window), 1.0)
 
-        for name, number, distance, direction in METALS:
+        for name, number, distance, pitch in METALS:
             begin = time.time()
             metal = region_of([(number, 0), (number, 2)], window)
             keep_out = grown(metal, distance) + region_of([(number, NO_FILL), (number, SLIT), (NO_METAL_FILL, 0)], window)
-            space = free - keep_out - transistors
-            large, small, bar, (pitch_x, pitch_y) = metal_fills[name]
-            left = fill(space, large, pya.Box(0, 0, um(5.0), um(5.0)), 5.0, 5.0, distance)
-            left = fill(left, small, pya.Box(0, 0, um(1.6), um(1.6)), 1.6, 1.6, distance)
-            if number != 8:
-                fill(left, bar, pya.Box(0, 0, um(pitch_x), um(pitch_y)), pitch_x, pitch_y, 0.0)
+            space = (metal_free if number != 67 else upper_free) - keep_out - transistors
+            open_ground = opened(space, pitch)
+            fill(open_ground, metal_squares[name], pya.Box(0, 0, um(pitch), um(pitch)), pitch, pitch, 0.0)
+            narrow = space - open_ground.sized(um(FILL_GAP))
+            holder.shapes(layer(number, FILLER)).insert(drawn_fill(narrow, inner))
             timed(name, begin)
 
         for name, number in TOP_METALS:
@@ -216,7 +248,7 @@ for x in range(die.left, die.right, step):
         timed("device", begin)
 
 # plain shapes in the top cell, and no cell of the fill left over
-cells = [holder, seal, device_fill, poly_fill, activ_fill] + [cell for entry in metal_fills.values() for cell in entry[:3]] + list(top_fills.values())
+cells = [holder, seal, device_fill, poly_fill, activ_fill] + list(metal_squares.values()) + list(top_fills.values())
 indexes = [cell.cell_index() for cell in cells]
 holder.flatten(True)
 top.copy_shapes(holder)
