@@ -25,18 +25,51 @@ define layout_def
 	  $(LAYPNR) -no_init -threads $(or $(NUM_CORES),4) -exit $(FLOW_HOME)/scripts/write_def.tcl
 endef
 
-.PHONY: layout-netlist layout-floorplan layout-place layout-timing layout-clocks layout-check layout-picture layout-routed-picture layout-cts layout-grt layout-route layout-gds layout-seal-fill layout-clean
+# A stage is run again when the content of its inputs changes. A digest of
+# each stage's own scripts is kept beside the results, and a stage whose
+# digest differs is removed with every later one. Make's dates then only
+# fill in the stages that are missing.
+LAYOUT_INPUTS_floorplan = $(LAYOUT_CONFIG) $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/pad_ring.tcl \
+  flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macro_place.tcl flow/pdn.tcl
+LAYOUT_INPUTS_place = flow/scan_stitch.tcl flow/scan_enable_tree.tcl
+LAYOUT_INPUTS_cts = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/link_clocks.tcl flow/capture_data.tcl
+LAYOUT_INPUTS_grt = flow/pre_global_route.tcl flow/post_global_route.tcl flow/capture_data.tcl
+LAYOUT_INPUTS_route = flow/bond_straps.tcl
+LAYOUT_INPUTS_fill = scripts/seal_and_fill.py
+
+layout-inputs:
+	@mkdir -p $(LAYOUT_RESULTS); stale=; \
+	stage() { \
+	  name=$$1; prefixes=$$2; shift 2; \
+	  for file in "$$@"; do [ -f "$$file" ] || { echo "layout input $$file is missing"; exit 1; }; done; \
+	  digest=$$(cat "$$@" | sha256sum | cut -c1-16); \
+	  if [ -z "$$stale" ] && [ "$$digest" != "$$(cat $(LAYOUT_RESULTS)/.inputs_$$name 2>/dev/null)" ]; then \
+	    stale=$$name; echo "layout inputs changed at stage $$name, which is run again with every later stage"; \
+	  fi; \
+	  if [ -n "$$stale" ]; then \
+	    for prefix in $$prefixes; do rm -f $(LAYOUT_RESULTS)/$$prefix*; done; \
+	  fi; \
+	  echo $$digest > $(LAYOUT_RESULTS)/.inputs_$$name; \
+	}; \
+	stage floorplan "1_2_yosys 1_synth 2_" $(LAYOUT_INPUTS_floorplan); \
+	stage place "3_" $(LAYOUT_INPUTS_place); \
+	stage cts "4_" $(LAYOUT_INPUTS_cts); \
+	stage grt "5_1_ route.guide" $(LAYOUT_INPUTS_grt); \
+	stage route "5_2_ 5_3_ 5_route 6_" $(LAYOUT_INPUTS_route); \
+	stage fill "6_final_fill" $(LAYOUT_INPUTS_fill)
+
+.PHONY: layout-inputs layout-netlist layout-floorplan layout-place layout-timing layout-clocks layout-check layout-picture layout-routed-picture layout-cts layout-grt layout-route layout-gds layout-seal-fill layout-clean
 
 layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # With -o, make also ignores a newer netlist or SDC further down, so the
 # database built from them is removed along with the copy.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) | layout-inputs
 	mkdir -p $(@D)
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb
 	cp $< $@
 
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) | layout-inputs
 	mkdir -p $(@D)
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb
 	cp $< $@
@@ -90,7 +123,7 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 layout-seal-fill: $(LAYOUT_GDS)
 
-$(LAYOUT_GDS): $(LAYOUT_RESULTS)/6_final.gds scripts/seal_and_fill.py
+$(LAYOUT_GDS): $(LAYOUT_RESULTS)/6_final.gds scripts/seal_and_fill.py | layout-inputs
 	rm -f $@
 	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r scripts/seal_and_fill.py \
 	  -rd input=$< -rd output=$@.partial > $(LAYOUT_WORK)/logs/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)/7_seal_fill.log 2>&1 \
