@@ -3,13 +3,14 @@
 SIGNOFF_CONFIG := signoff/yasp_chip.toml
 
 .DEFAULT_GOAL := gds
-.PHONY: synth place route gds signoff ci ci-sources ci-early check-placed clean
+.PHONY: synth place route gds signoff ci ci-sources ci-early check-placed pad-table clean
 
 # Equivalence comes last, since its rules name the netlists of the others.
 include tools/synth.mk
 include $(filter-out tools/synth.mk tools/equiv.mk,$(sort $(wildcard tools/*.mk)))
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 synth: synth-netlist
 place: layout-place
@@ -34,6 +35,10 @@ check-placed: layout-place
 
 ci-early: layout-place
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(LAYOUT_RESULTS)/3_place.def --out build/signoff/early
+
+# the pad table of doc/pad_order.rst, from the routed layout
+pad-table: gds
+	python3 scripts/pad_order.py $(LAYOUT_RESULTS)/6_final.def doc/pad_table.rst
 
 clean: layout-clean equiv-clean synth-clean
 	rm -rf build/signoff

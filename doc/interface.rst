@@ -10,7 +10,8 @@ specification (``doc/spec.rst``).
 Pins
 ----
 
-All signal pins are 1.2 V CMOS through the kit's pad cells. Inputs use
+Signal pins are 3.3 V CMOS (IOVDD, 3.0 to 3.6 V over the corners) through
+the kit's pad cells, and the core runs from VDD at 1.2 V. Inputs use
 ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
 
 ========================= ======= ====== ==============================================

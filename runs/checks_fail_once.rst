@@ -85,11 +85,23 @@ The first run also lost the first bit of chain 3, whose chain starts with
 falling-edge flops, because the clock started low and its first falling
 edge came half a period late. The testbench now starts the clock high.
 
+Layout stages and the pad table
+-------------------------------
+
+The digest of each layout stage's inputs (``make layout-inputs``) was run
+with a stage input named that does not exist, and stopped the flow::
+
+    layout input flow/none.tcl is missing
+    make: *** [tools/layout.mk:41: layout-inputs] Error 1
+
+``scripts/pad_order.py`` was given a file that is not a DEF and stopped
+with ``pad_order: ... is not a DEF with units and a die area`` (exit 1),
+and before the special nets were read it stopped on the first signal pad
+with ``pad u_pad_adc_a_data_0 carries no chip pin``.
+
 Not checked
 -----------
 
-The current density check has not yet run on the sign-off's own power
-analysis, because no full sign-off run has been made on a routed layout.
 The lockup latch model lags its output by 1 ps so that a flop capturing on
 the edge that opens it takes the old value; the scan run does not check
 timing, which the sign-off's shift mode does.
