@@ -31,6 +31,7 @@ METALS = [
 FILL_GAP = 0.46
 FILL_GRID = 5.0
 FILL_MIN = 1.0
+GRID = 0.005
 TOP_METALS = [("TopMetal1", 126), ("TopMetal2", 134)]
 FILLER = 22
 NO_FILL = 23
@@ -103,9 +104,10 @@ for instance in top.each_inst():
     name = instance.cell.name
     box = instance.bbox()
     occupied.insert(box)
-    if name.startswith("RM_IHPSG13") or name.startswith("sg13g2_IOPad") or name.startswith("bondpad"):
+    ring = name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad"))
+    if ring or name.startswith("RM_IHPSG13"):
         blocked.insert(box)
-    if name.startswith("sg13g2_IOPad") or name.startswith("bondpad"):
+    if ring:
         pads.insert(box)
 blocked.merge()
 pads.merge()
@@ -169,6 +171,20 @@ def opened(region, size):
     return region.sized(-half, -half, 2).sized(half, half, 2)
 
 
+def on_grid(box):
+    """The box grown out to the 5 nm manufacturing grid."""
+    grid = um(GRID)
+    return pya.Box(box.left // grid * grid, box.bottom // grid * grid,
+                   -(-box.right // grid) * grid, -(-box.top // grid) * grid)
+
+
+def off_grid(region):
+    """Vertices of the region that miss the manufacturing grid."""
+    grid = um(GRID)
+    return sum(1 for polygon in region.each() for point in polygon.each_point_hull()
+               if point.x % grid or point.y % grid)
+
+
 def drawn_fill(region, tile):
     """Fill shapes of 1 to 5 um, drawn from the free region itself."""
     lanes = pya.Region()
@@ -181,12 +197,16 @@ def drawn_fill(region, tile):
     shapes = opened(opened(region, FILL_MIN) - lanes, FILL_MIN)
 
     # Corners where two pieces nearly meet are cut back until the width and
-    # space rules hold.
+    # space rules hold. The checks return parts of edges that end off the
+    # 5 nm grid, so each cut is grown out to the grid first.
     for _ in range(4):
         bad = pya.Region()
         for pair in list(shapes.width_check(um(FILL_MIN)).each()) + list(shapes.space_check(um(0.42)).each()):
-            bad.insert(pair.bbox().enlarged(um(0.5), um(0.5)))
+            bad.insert(on_grid(pair.bbox().enlarged(um(0.5), um(0.5))))
         if bad.is_empty():
+            shapes = shapes.rectilinear()
+            if off_grid(shapes):
+                raise RuntimeError(f"fill in tile {tile} has {off_grid(shapes)} vertices off the grid")
             return shapes
         shapes = opened(shapes - bad, FILL_MIN)
     raise RuntimeError(f"fill in tile {tile} keeps breaking the width or space rule")
