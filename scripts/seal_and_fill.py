@@ -91,8 +91,10 @@ seal.transform(pya.Trans(die.left, die.bottom))
 top.copy_shapes(seal)
 print(f"seal ring: {width + 2 * edge:.2f} x {height + 2 * edge:.2f} um")
 
-# Fill stays inside the ring, and off the SRAMs and pad cells, whose
-# layouts are partly abstract. Device layers also stay off every cell. The
+# Fill stays inside the ring, and off the SRAMs, the pad cells and the
+# corner pads, whose layouts are partly abstract or have 45-degree metal.
+# The pad ring's filler cells take metal fill, which Metal2 needs to reach
+# its density over the die. Device layers also stay off every cell. The
 # fill is built in a cell of its own and copied into the top cell as plain
 # shapes at the end, so the GDS holds the design's cells and nothing else.
 inside = pya.Region(top.begin_shapes_rec(layer(EDGESEAL))).holes()
@@ -104,7 +106,7 @@ for instance in top.each_inst():
     name = instance.cell.name
     box = instance.bbox()
     occupied.insert(box)
-    ring = name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad"))
+    ring = name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "bondpad"))
     if ring or name.startswith("RM_IHPSG13"):
         blocked.insert(box)
     if ring:
