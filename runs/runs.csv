@@ -12,3 +12,8 @@ layout_07_global_route,b2a47c6,grt,0.679,0.000,0.100,1,,,,"overflow 486 -> 1 tra
 layout_08_routed_chip,686c84a,route,-2.505,-2.505,0.050,255,0,1139200,57354,"sign-off slack/clocks/electrical/placement/macros/grid/routing/antenna: all pass but spi_miso in shift (-2.505, pad 4.7 ns into 10 pF from a falling-edge flop); func setup +0.415 slow, hold +0.050 fast; core_clk skew 0.44/0.22 ns, insertion 2.74 ns; link port skew 0.47 of 0.6 ns; DRC means router violations"
 layout_09_seal_and_fill,686c84a,gds,,,,,5,,,"seal ring and own fill: Activ 35.8 %, GatPoly 15.5 %, Metal1 38.9 %, Metal2 33.1 % (min 35), Metal3-5 43-45 %, top metals 30-38 %; density deck fails M2.j and M2Fil.h-M5Fil.h (core 800 um windows 15-22 %, min 25); 299-353 s; drc column counts failed density rules"
 signoff_02,a984562,signoff,,,,,,,,"whole sign-off on the rebuilt layout: gatesim, equiv, rtl, lvs, power, ir (VDD 0.34 %, VSS 0.29 %), slack in both modes and every other layout and timing check pass; mutants open (22 of 30); own checks: link B fall spread 0.606 ns and core_clk skew 0.916 ns at the slow corner"
+layout_10_capture_and_fill,cf8578a,gds,0.711,0.000,0.052,303,0,1139060,57290,"link data matched after each hold repair (18 delay cells): arrival spread 0.606 -> 0.084 ns slow; fill drawn between wires: Metal2 33.1 -> 37.4 %, every 800 um window passes; core_clk tree skew 0.495/0.219 ns, insertion 3.164/1.319 ns; wns and hold from sign-off run 03"
+layout_11_slot_mouth,cf8578a,grt,,,,68,,,,"mouth density 40 -> 20 %: overflow 303 -> 68 tracks; 10 %: 116; not taken, detailed route is clean at 40 %"
+signoff_03,cf8578a,signoff,0.711,0.000,0.052,,5433,1139060,57290,"whole run with --record: all checks pass but mutants (22 of 30) and drc (fill 0.41 um from corner pad metal, 12; fill off the 5 nm grid, 5421); density passes; record row left in pending"
+signoff_04,0be013a,signoff,0.711,0.000,0.052,,1,1139060,57290,"whole run with --record, fill kept off corner pads and I/O fillers and on the grid: every fill rule passes, M2.j fails (Metal2 32.4 % over the die); mutants 22 of 30; figures written to runs/signoff.csv"
+signoff_05,c04369f,signoff,0.711,0.000,0.052,,0,1139060,57290,"whole run: SIGNOFF OPEN, 29 checks pass, mutants open (22 of 30); DRC clean with density (Metal2 36.4 %), record within 2 % of run 04"
