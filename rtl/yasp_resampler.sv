@@ -210,26 +210,27 @@ module yasp_resampler (
 
   logic               issue;
   logic               issue_drop;
-  logic               valid_q [1:DEPTH];
-  logic               drop_q [1:DEPTH];
-  logic [2:0]         channel_tag_q [1:DEPTH];
-  logic [11:0]        fraction_q [1:8];
+  // Delay lines are numbered from zero: entry k holds stage k + 1.
+  logic               valid_q [DEPTH];
+  logic               drop_q [DEPTH];
+  logic [2:0]         channel_tag_q [DEPTH];
+  logic [11:0]        fraction_q [8];
 
   assign issue = (state_q == STATE_ISSUE) | (state_q == STATE_DROP);
   assign issue_drop = (state_q == STATE_DROP);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 1; i <= DEPTH; i++) begin
+      for (int i = 0; i < DEPTH; i++) begin
         valid_q[i] <= 1'b0;
         drop_q[i] <= 1'b0;
         channel_tag_q[i] <= 3'd0;
       end
     end else begin
-      valid_q[1] <= issue;
-      drop_q[1] <= issue_drop;
-      channel_tag_q[1] <= channel_q;
-      for (int i = 2; i <= DEPTH; i++) begin
+      valid_q[0] <= issue;
+      drop_q[0] <= issue_drop;
+      channel_tag_q[0] <= channel_q;
+      for (int i = 1; i < DEPTH; i++) begin
         valid_q[i] <= valid_q[i-1];
         drop_q[i] <= drop_q[i-1];
         channel_tag_q[i] <= channel_tag_q[i-1];
@@ -238,8 +239,8 @@ module yasp_resampler (
   end
 
   always_ff @(posedge clk) begin
-    fraction_q[1] <= frame_time_q[11:0];
-    for (int i = 2; i <= 8; i++) begin
+    fraction_q[0] <= frame_time_q[11:0];
+    for (int i = 1; i < 8; i++) begin
       fraction_q[i] <= fraction_q[i-1];
     end
   end
@@ -272,20 +273,20 @@ module yasp_resampler (
   //   c1 = p1 - pm
   //   c2 = (pm - p0) - (p2 - pm) - 4 (p0 - p1)
   //   c3 = (p2 - pm) + 3 (p0 - p1)
-  logic signed [21:0] c1_q [2:5];
+  logic signed [21:0] c1_q [4];
   logic signed [21:0] c2_q;
   logic signed [21:0] c3_q;
-  logic signed [21:0] rounded_p0_q [2:8];
+  logic signed [21:0] rounded_p0_q [7];
 
   always_ff @(posedge clk) begin
-    c1_q[2] <= 22'(p1_minus_pm_q);
+    c1_q[0] <= 22'(p1_minus_pm_q);
     c2_q <= 22'(pm_minus_p0_q) - 22'(p2_minus_pm_q) - (22'(p0_minus_p1_q) <<< 2);
     c3_q <= 22'(p2_minus_pm_q) + 22'(p0_minus_p1_q) + (22'(p0_minus_p1_q) <<< 1);
-    rounded_p0_q[2] <= (22'(p0_q) <<< 2) + 22'sd2;
-    for (int i = 3; i <= 5; i++) begin
+    rounded_p0_q[0] <= (22'(p0_q) <<< 2) + 22'sd2;
+    for (int i = 1; i < 4; i++) begin
       c1_q[i] <= c1_q[i-1];
     end
-    for (int i = 3; i <= 8; i++) begin
+    for (int i = 1; i < 7; i++) begin
       rounded_p0_q[i] <= rounded_p0_q[i-1];
     end
   end
@@ -301,7 +302,7 @@ module yasp_resampler (
   ) u_step1 (
     .clk     (clk),
     .x       (c3_q),
-    .fraction(fraction_q[2]),
+    .fraction(fraction_q[1]),
     .addend  (c2_q <<< 1),
     .result  (step1)
   );
@@ -311,8 +312,8 @@ module yasp_resampler (
   ) u_step2 (
     .clk     (clk),
     .x       (step1),
-    .fraction(fraction_q[5]),
-    .addend  (c1_q[5] <<< 1),
+    .fraction(fraction_q[4]),
+    .addend  (c1_q[3] <<< 1),
     .result  (step2)
   );
 
@@ -321,8 +322,8 @@ module yasp_resampler (
   ) u_step3 (
     .clk     (clk),
     .x       (step2),
-    .fraction(fraction_q[8]),
-    .addend  (rounded_p0_q[8]),
+    .fraction(fraction_q[7]),
+    .addend  (rounded_p0_q[6]),
     .result  (step3)
   );
 
@@ -352,7 +353,7 @@ module yasp_resampler (
   logic         point_drop_q;
   logic         point_saturated_q;
 
-  assign word_shift = valid_q[DEPTH] & ~drop_q[DEPTH];
+  assign word_shift = valid_q[DEPTH-1] & ~drop_q[DEPTH-1];
 
   yasp_clock_gate u_clock_gate_words (
     .clk        (clk),
@@ -372,12 +373,12 @@ module yasp_resampler (
       point_drop_q <= 1'b0;
       point_saturated_q <= 1'b0;
     end else begin
-      point_valid_q <= word_shift & (channel_tag_q[DEPTH] == 3'd7);
-      point_drop_q <= valid_q[DEPTH] & drop_q[DEPTH];
+      point_valid_q <= word_shift & (channel_tag_q[DEPTH-1] == 3'd7);
+      point_drop_q <= valid_q[DEPTH-1] & drop_q[DEPTH-1];
       if (word_shift) begin
-        clipped_any_q <= clipped_q | (clipped_any_q & (channel_tag_q[DEPTH] != 3'd0));
+        clipped_any_q <= clipped_q | (clipped_any_q & (channel_tag_q[DEPTH-1] != 3'd0));
       end
-      if (word_shift && channel_tag_q[DEPTH] == 3'd7) begin
+      if (word_shift && channel_tag_q[DEPTH-1] == 3'd7) begin
         point_saturated_q <= clipped_q | clipped_any_q;
       end
     end
