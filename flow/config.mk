@@ -47,7 +47,9 @@ export PDN_TCL = flow/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/lane_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lane_regions_remove.tcl
 
 # repair: hold into the SRAM inputs needs the margin
 export HOLD_SLACK_MARGIN = 0.1
