@@ -28,10 +28,12 @@ endef
 # A stage is run again when the content of its inputs changes. A digest of
 # each stage's own scripts is kept beside the results, and a stage whose
 # digest differs is removed with every later one. Make's dates then only
-# fill in the stages that are missing.
+# fill in the stages that are missing. The netlist and SDC copies are made
+# again at once, since make has already judged them by the time they would
+# be removed.
 LAYOUT_INPUTS_floorplan = $(LAYOUT_CONFIG) $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/pad_ring.tcl \
   flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macro_place.tcl flow/pdn.tcl
-LAYOUT_INPUTS_place = flow/scan_stitch.tcl flow/scan_enable_tree.tcl
+LAYOUT_INPUTS_place = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/lane_regions.tcl flow/lane_regions_remove.tcl
 LAYOUT_INPUTS_cts = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/link_clocks.tcl flow/capture_data.tcl
 LAYOUT_INPUTS_grt = flow/pre_global_route.tcl flow/post_global_route.tcl flow/capture_data.tcl
 LAYOUT_INPUTS_route = flow/bond_straps.tcl
@@ -51,7 +53,10 @@ layout-inputs:
 	  fi; \
 	  echo $$digest > $(LAYOUT_RESULTS)/.inputs_$$name; \
 	}; \
-	stage floorplan "1_2_yosys 1_synth 2_" $(LAYOUT_INPUTS_floorplan); \
+	stage floorplan "1_synth 2_" $(LAYOUT_INPUTS_floorplan); \
+	if [ "$$stale" = floorplan ]; then \
+	  cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v; cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc; \
+	fi; \
 	stage place "3_" $(LAYOUT_INPUTS_place); \
 	stage cts "4_" $(LAYOUT_INPUTS_cts); \
 	stage grt "5_1_ route.guide" $(LAYOUT_INPUTS_grt); \
