@@ -87,7 +87,9 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=fit_reset",
       "+test=spi",
-      "+test=nearwrap"
+      "+test=nearwrap",
+      "+test=fifo_full",
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

@@ -46,14 +46,44 @@ transfer.
 ``test_mode`` and ``scan_en`` must be held low in functional operation. In
 scan shift (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop is clocked
 from ``core_clk`` at up to 25 MHz, the reset synchronizers are bypassed so
-that ``rst_n`` acts directly, and every clock gate is open. Only the shift
-from ``scan_in`` to ``scan_out`` is defined with ``test_mode`` high; ``irq``,
-``spi_miso`` and the link and SPI pins have no function until a chip reset
-with ``test_mode`` low.
+that ``rst_n`` acts directly, and every clock gate is open. During the shift
+only the scan pins and ``core_clk`` have a function.
 The tester gives ``scan_in`` and takes ``scan_out`` with 12 ns outside the
 chip each (30 % of the 40 ns shift period), and ``scan_in`` may change at
 the clock edge. The four chains have about equal length, and their order
 is in the layout's scan report.
+
+With ``test_mode`` high and ``scan_en`` low, every flip-flop takes its
+functional input at each ``core_clk`` edge. This is the capture cycle of a
+scan test, and the chip then differs from functional operation as follows:
+
+* The clocks of link A, link B, the position link and the SPI logic are
+  replaced by ``core_clk`` at their roots, so ``adc_dco_a``, ``adc_dco_b``,
+  ``pos_clk`` and ``spi_sck`` are ignored. The receivers capture frame and
+  data on both ``core_clk`` edges, and the SPI output register changes on
+  the falling ``core_clk`` edge, as it does on the falling SCK edge in
+  operation.
+* Every clock gate is open, so every register behind a gate is clocked on
+  every ``core_clk`` edge. The read-back registers, for example, then load
+  the outputs of the memories of set 0 at every edge. These outputs keep
+  the words of the last read through a chip reset, so after a chip reset
+  in test mode ``RB_*`` give the words that set 0 last read, such as the
+  last point read back from it, and not 0.
+* ``rst_n`` reaches every register directly, because the reset
+  synchronizers are bypassed. ``spi_cs_n`` high resets nothing. The
+  soft-reset bits of ``CTRL`` no longer reset the link receivers or the
+  link side of their FIFOs, but they still clear the core side of their
+  links, so they must be left at 0 in test mode.
+* The SPI bit counter is cleared only by ``rst_n``, so exactly one SPI
+  access is decoded per chip reset. With ``spi_cs_n`` high, its bits are
+  taken from ``spi_mosi`` at the rising ``core_clk`` edges from the first
+  after ``rst_n`` rises, and it runs as in operation with ``core_clk`` in
+  place of SCK. A read gives the register on ``spi_miso`` for rising edges
+  25 to 40, and every later bit is ignored until the next chip reset.
+
+A link frame may start at the first rising ``core_clk`` edge at least 4
+periods after ``rst_n`` rises, as after a reset in operation. A chip reset
+with ``test_mode`` low returns the chip to functional operation.
 
 Links
 -----
@@ -126,6 +156,15 @@ break mark, so the core learns that frames went missing. For an ADC link
 the core then clears every history entry of that ADC before storing the
 new sample. A sample count that is not one more than the previous one has
 the same effect. A position frame with the break mark is used normally.
+
+Each link's FIFO holds four frames. At the specified core clock the core
+takes every frame long before the next one is complete, so a FIFO can only
+fill while ``core_clk`` runs far slower than specified. A frame that finds
+the FIFO full is lost and leaves the four frames in it untouched. The core
+receives those four unchanged and in order, and the next frame after them
+carries the break mark, whatever its sample count, and clears the history
+as above. A point whose taps lie on both sides of the lost frames is
+therefore dropped.
 
 Timing between the links
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,7 +24,12 @@ link transmitter forwards its own 50 MHz clock with a phase of its own
 (link A 3.0 ns, link B 7.4 ns, position link 1.6 ns), so the three link
 domains and the core clock never line up. Data and frame change halfway
 between clock edges, which is the centre-aligned timing of the interface.
-``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 outside the
+``capture`` run. There the bench stops the link clocks and SCK, drives MOSI
+at the falling core clock edges and the frame markers 1 ns after an edge,
+and samples MISO at every rising core clock edge. The bench can also hold
+the core clock low for a while, which makes one of its periods as long as
+a run needs.
 
 Frames are planned on a 20 ns grid. ADC frame ``i`` of a stream starts at
 the first rising edge of its link clock at or after ``t0 + 100 i`` ns, and
@@ -176,6 +181,36 @@ simulated time (``+watchdog_us`` changes it).
      - Case ``nearwrap``: scans around position 2^31 with channel 4 as
        reference.
      - second review S1
+   * - ``fifo_full``
+     - A test of the design at a fault. The core clock is held low for
+       1.3 us, a period 150 times as long as the specified one, which is
+       outside the operating range but the only way to fill a link FIFO.
+       Meanwhile both ADC links send four frames, and link A sends six
+       more, which must be lost. Both links then go on from the sample
+       after the fourth frame, so that only the break mark tells the core
+       of the loss. Of the scan's three points, the one from the four
+       frames and the one after the break are read back with their
+       channels exact, and the one with taps on both sides is dropped
+       (``RES_POINTS`` 2, ``RES_DROPPED`` 1). ``LINK_ERR_A`` must read 6
+       and the other two counters 0. This is done after 0, 2, 4 and 6
+       frames have passed through the FIFOs since a chip reset, so that
+       FIFO A fills from different slots in both laps of its pointers.
+     - interface, full FIFO
+   * - ``capture``
+     - Test mode with ``scan_en`` low (the capture cycle). A point is first
+       read back from set 0 in operation. Then eight chip resets with
+       ``test_mode`` high each take one access, shifted in on
+       ``core_clk`` with ``spi_cs_n`` high while the link clocks and
+       ``spi_sck`` stay low. After a frame marker on a falling core clock
+       edge on every link, ``LINK_ERR_A``, ``LINK_ERR_B``,
+       ``LINK_ERR_POS`` and ``IRQ_STATUS`` read 1, 1, 1 and LINK_ERR, and
+       ``LINK_ERR_A`` reads 0 without one. A write of ``IRQ_EN`` must
+       raise ``irq`` after a link error, and a second write in the same
+       reset must be ignored. ``RB_POS_LO`` and ``RB_ORD1_0`` must give the
+       point read back before, not 0, because their clock gate is open.
+       MISO must be low outside the data bits. A chip reset with
+       ``test_mode`` low then gives the reset values.
+     - interface, capture cycle
 
 Rules for dropped points
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,10 +282,50 @@ firing), the two reads across a commit in ``spi`` (the core side of the
 SPI slave fetching the read word in every cycle of alternate reads) and
 the stopped clock of ADC A in ``link_reset`` (a history entry written from
 the FIFO's head while no sample is popped). The ``fit_reset`` run and the
-``irq`` checks of ``spi`` were written for the survivors below. Every
-survivor still passes all runs, and none can be told apart from the design
-at the pins, for the reasons in the table, so the bar over all modules is
-not met:
+``irq`` checks of ``spi`` were written for later survivors.
+
+Run ``mut10`` drew the same mutants from the current RTL, with ``patience =
+8`` in the sign-off configuration to give the proofs more time, and caught
+the same 22 of 30 and 17 of 20. Its proof commands (``proofs/*.log.cmd``)
+still carry a processor time limit of 20 s, and those of the set-aside
+analysis 17 s, as do those of a run with ``patience = 30``. The setting does
+not reach these proofs, so it was taken out of the configuration again, and
+signoff/pending lists this as a fault of the sign-off command. None of the
+proofs of ``mut10`` showed a survivor equivalent. The proof logs of the
+solver, ``fit_ctrl``, divider, ``regs`` and fit lane survivors are empty,
+so those proofs ended without a verdict. The proof of the FIFO A survivor
+found no difference within its eight cycles, and the proofs of the clock
+gate and clock mux survivors reported ``Networks are not equivalent``. We
+took these three as test gaps and wrote two runs for them:
+
+* ``capture`` defines test mode with ``scan_en`` low at the pins, as the
+  interface now specifies it. It catches the clock mux survivor (the core
+  clock input of the position link's mux stuck high), because
+  ``LINK_ERR_POS`` then reads 0 in test mode.
+* ``fifo_full`` fills link A's FIFO with the core clock held low. It
+  catches bit 2 of FIFO A's read pointer synchronizer stuck at 0, because
+  the FIFO then takes only three frames when it fills after four have
+  passed, and ``LINK_ERR_A`` reads 7 instead of 6.
+
+Before the sign-off run, each new check was seen to fail once on a copy
+of the RTL with one fault, built with the bench in the build folder: the
+read pointer bit held at 0 (``fifo_full``, ``LINK_ERR_A`` reads 0007), the
+position link's mux input held high (``capture``, ``LINK_ERR_POS`` reads
+0000), the test input of the read-back registers' clock gate held low
+(``capture``, ``RB_POS_LO`` reads 0000) and a history that ignores the
+break mark (``fifo_full``, ``RES_POINTS`` reads 0003). The test input of
+tap row 3's clock gate held low passed both runs, for the reason in the
+table.
+
+Run ``tb_mut`` (``signoff run signoff/yasp_chip.toml -j 4 --only
+bench,mutants``) passed the bench and caught 24 of 30 mutants over all
+modules (80 %, bar 26) and 17 of 20 in control logic (85 %, bar 14), with
+``capture`` and ``fifo_full`` catching the two survivors above. Coverage
+was not run again. None of the eight survivors can be told apart from the
+design at the pins, for the reasons in the table, so the bar over all
+modules is not met. None of their proofs in ``tb_mut`` gave a verdict,
+except that the proof of ``yasp_regs.sv:149`` found no difference within
+eight cycles.
 
 ================================== ============================================================
 Survivor                           Reason
@@ -286,26 +361,26 @@ write (control)                    interface gives no time for a write to take e
                                    chip anyway, so no check at the pins can tell the two apart.
                                    ``irq`` still follows ``IRQ_EN``, as ``spi`` checks.
 ``yasp_regs.sv:411`` and           Bit 8 (or 6) of a select index is forced, which moves the
-``yasp_fit_lane.sv:36``,           index out of the vector. Verilator cuts the index to the
-out-of-range select index          bits that the vector's width needs and reads the right word,
-                                   so no run of the sign-off's bench can differ. A four-state
-                                   simulator reads X there.
-``yasp_sync.sv``, bit 2 of the     The write side then misjudges full only while it sees an
-read pointer of FIFO A stuck at 0  unread entry. With read pointer 4 three entries look full,
-                                   with 5 one entry does, and at 6 and 7 a full FIFO is missed.
-                                   The core pops every entry within three core cycles of its
-                                   write, and the pop is back through the write side's
-                                   synchronizers within 60 ns of the write, while complete ADC
-                                   frames are at least 100 ns apart. So every frame finds the
-                                   FIFO empty. Only a core clock that stops or runs far slower
-                                   could fill it, and the interface runs it at 115 MHz.
-``yasp_clock_gate.sv:9`` and       Test mode only. The interface defines test mode only as scan
-``yasp_clock_mux.sv:9``, test      shift, through chains that the layout stitches, and gives no
-inputs stuck                       value for ``irq`` or ``spi_miso`` while it shifts. The RTL
-                                   ties ``scan_out`` low, so no check at its pins can see
-                                   these. The scan shift simulation of the routed netlist
-                                   shifts through every chain, where a stuck clock input or a
-                                   closed gate would break one.
+``yasp_fit_lane.sv:36``,           index out of the vector. Repeated with their own commands
+out-of-range select index          (run ``train``), both pass again. In the mutated model the
+                                   index becomes ``$signed({1'h0, 1'b1, sum[7:0]})`` on the
+                                   256-bit position bank and ``$signed({1'b1, slot, 4'h0})`` on
+                                   a 64-bit sample word, each read with ``+: 16``. A stand-alone
+                                   test of the two reads, built with Verilator and the bench's
+                                   flags, gave for index 272 + 32c (c = 0 to 7) the word at
+                                   16 + 32c, and for index -64 + 16s (s = 0 to 3) the word at
+                                   16s. Verilator keeps only the eight (or six) index bits that
+                                   the vector needs. The simulator reads the right word, so no
+                                   bench run can catch it.
+``yasp_clock_gate.sv:9``, test     Test mode only, and not visible at the pins. The proof of
+input of the clock gate of tap     ``mut10`` found it observable, because it differs as soon as
+row 3 in the resampler stuck low   ``test_mode`` rises. In test mode every history entry is
+                                   behind an open gate and loads the FIFO's head at every edge,
+                                   so all eight entries hold the same sample, every point fails
+                                   its tap check and is dropped, and the tap rows reach no
+                                   stored point and no pin. In operation the gate passes exactly
+                                   the edges that load the row. ``capture`` and every other run
+                                   pass with it.
 ================================== ============================================================
 
 Running it
@@ -316,7 +391,7 @@ from the project root once for each entry of ``plusargs`` in
 ``design.json``, appending ``+period_ns``. The kit's models of the pads,
 cells and SRAM macros complete the design, with ``FUNCTIONAL`` defined. The
 ``reset`` entry adds ``+verilator+rand+reset+2 +verilator+seed+7``, so that
-the chip starts from random register contents. The nine runs simulate
-about 8.0 ms and take about 10.5 s of processor time together (``train``
-is the longest, 2.2 ms and 2.8 s). The bench also
-runs in the team's simulator (see ``tools/``).
+the chip starts from random register contents. In run ``tb_mut`` the
+eleven runs simulated 8.4 ms and took 19.4 s of processor time together,
+four at a time (``train`` is the longest, 2.2 ms and 5.5 s). The bench
+also runs in the team's simulator (see ``tools/``).
