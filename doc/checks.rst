@@ -78,29 +78,108 @@ same DEF.
 Core clock
 ----------
 
-``scripts/clock_report.tcl`` takes every register and SRAM clock pin that a
-clock reaches in the functional mode and reads its arrival from the clock
-pin of the chip, so the pad is included. A sink is timed from the edge that
-triggers it. The insertion delay is the latest of these arrivals.
+``scripts/clock_report.tcl`` runs one mode and one corner per session
+(``MODE=func`` or ``shift``, ``CORNER=slow`` or ``fast``), with that mode's
+constraints from ``flow/``, and ``make check-clocks`` runs all four. Its
+sinks are the register, latch and SRAM clock pins that a clock reaches. In
+the shift mode the clock muxes hand ``core_clk`` to the link and SPI flops
+as well, so ``core_clk`` has 10,707 sinks there against 9,497 in the
+functional mode. A sink is timed from the clock edge that triggers it, at
+its late arrival. Of the two arrivals at a clock pin, one lies within half a
+period of that edge and the other comes from the opposite edge, and the
+check fails on a pin where it cannot tell them apart. The insertion delay is
+the latest of these arrivals from the chip's clock pin, so the pad is
+included.
 
 The input pad passes a falling edge about 0.6 ns later than a rising one at
 the slow corner (0.62 ns on every clock pad). That narrows the clock's high
 phase, which the sign-off's timing of every half-cycle path already takes
 into account, but it is not a property of the tree. The skew is therefore
-the spread of the tree delays, each sink measured from the same edge at the
-pad's output (``u_pad_core_clk/p2c``). For the 9,494 rising-edge sinks this
-is the same figure as the spread of their arrivals. The three scan lockup
-latches of ``core_clk`` open on the falling edge, and taken from the rising
-edge they would add the pad's 0.62 ns to the skew. The report lists both
-edges apart, the pad's delay for each edge, and the tree delay over every
-sink.
+the spread of the tree delays, each sink measured from its own edge at the
+pad's output (``u_pad_core_clk/p2c``). The falling edge triggers three scan
+lockup latches of ``core_clk`` in the functional mode. In the shift mode it
+also triggers the links' falling-edge capture flops, the SPI output flop and
+five more lockup latches, 32 sinks in all. The report lists the sinks of
+each edge apart, the pad's delay for each edge, and the tree delay over
+every sink.
+
+The 84 clock gates are listed with their tree delay but are not counted as
+sinks. A gate's clock pin lies ahead of the flops behind it by the gate and
+its branch (1.04 to 1.66 ns from the pad's output at the slow corner,
+against 1.75 to 2.32 ns for the sinks of the shift mode), and the sign-off
+times each gate's enable against that pin.
 
 The check fails unless the clock pins of all six SRAMs are among the sinks,
-and it fails on a layout without a clock tree. The other clocks are listed
-in ``build/checks/clock_report_CORNER.rpt`` without a limit.
+and it fails on a layout without a clock tree. The other clocks of the
+functional mode are listed in ``build/checks/clock_report_MODE_CORNER.rpt``
+without a limit.
 
 The timer's own skew report is not used, since it can read far more than
 the spread of the arrivals at the sinks.
+
+The sign-off's skew figure
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off prints a figure ``clock_skew_ns`` with its clock checks and
+holds it to no limit. Whole sign-off run 05 (commit ``c04369f``) gave
+0.936 ns. The figure is made up as follows:
+
+* Each timing session, one mode at one corner, lists its sinks in
+  ``timing/MODE/CORNER/sta.tsv``. They are the register and latch clock pins
+  that a clock reaches, without the SRAM clock pins and the clock gates.
+* A sink's latency is its arrival at the edge that triggers it, less the
+  time of that edge at the chip's clock pin, midway between the early and
+  the late arrival. The pad is therefore included, and a falling-edge sink
+  carries the pad's later falling edge.
+* The figure is the largest spread between the latest and the earliest sink
+  over every clock, mode and corner.
+
+In run 05 the largest spread is that of ``core_clk`` in the shift mode at the
+slow corner, over 10,701 sinks. The earliest sink is a capture flop of ADC
+link A (``u_core.u_adc_rx_a.capture_rise_q[0]``, 2.022 ns), which takes
+``core_clk`` through its clock mux in that mode only. The latest is the
+lockup latch ``scan_lockup_1_0``, which opens on the falling edge
+(2.958 ns). The table gives the spreads of ``core_clk`` recomputed from the
+sink lines of run 05, with each sink's edge found as our report finds it.
+
+====== ====== ====== ========= =================
+Mode   Corner Sinks  All sinks Rising-edge sinks
+====== ====== ====== ========= =================
+func   slow    9,491  0.781 ns          0.372 ns
+func   fast    9,491  0.327 ns          0.177 ns
+shift  slow   10,701  0.936 ns          0.527 ns
+shift  fast   10,701  0.410 ns          0.260 ns
+====== ====== ====== ========= =================
+
+Our report measures the same tree in another way. It takes each sink from
+the pad's output at its own edge, which removes the pad's difference
+between the edges. It counts the SRAM clock pins, and one of them
+(``u_core.u_scan_buffer.u_set1_pos.u_macro/A_CLK``) is the earliest sink of
+the functional mode. It uses the late arrivals and our own extraction.
+``make check-clocks`` on the routed layout of run 05 gave these figures.
+
+====== ====== ====== ========== ==================== =========
+Mode   Corner Sinks  Tree skew  Both edges, from pin Insertion
+====== ====== ====== ========== ==================== =========
+func   slow    9,497   0.495 ns             0.917 ns  3.164 ns
+func   fast    9,497   0.219 ns             0.381 ns  1.319 ns
+shift  slow   10,707   0.570 ns             0.988 ns  3.164 ns
+shift  fast   10,707   0.263 ns             0.425 ns  1.319 ns
+====== ====== ====== ========== ==================== =========
+
+The spread over both edges from the chip's pin in the shift mode (0.988 ns)
+is the counterpart of the sign-off's 0.936 ns. It differs only by the six
+SRAM pins, the late arrivals in place of the midpoint, and the parasitics
+and Liberty files. Of it, the pad's falling edge makes 0.62 ns. Taken from
+the pad's output, ``scan_lockup_1_0`` is at 2.122 ns, inside the span of the
+rising-edge sinks (1.758 to 2.323 ns).
+
+Before the shift mode was added, the report read 0.495 ns as the skew and
+left out the 1,210 sinks that ``core_clk`` reaches only in the shift mode.
+With them the skew is 0.570 ns at the slow corner, within the 0.6 ns of
+the specification by 30 ps. Its earliest sink is the falling-edge capture
+flop ``u_core.u_adc_rx_a.capture_fall_q[0]`` (1.753 ns from the pad's
+output) and its latest a flop of the phase generator (2.323 ns).
 
 Utilization
 -----------
@@ -167,8 +246,9 @@ never starts a synthesis.
 Results on the latest layout
 ----------------------------
 
-The routed base layout, with 9,494 ``core_clk`` sinks and four chains of
-2,672 to 2,673 flops:
+The checks ran on the routed base layout, whose four chains hold 2,672 to
+2,673 flops. The ``core_clk`` rows come from the routed layout of sign-off
+run 05 (commit ``c04369f``):
 
 ===================== ========================================== ======
 Check                 Figure                                     Result
@@ -176,8 +256,10 @@ Check                 Figure                                     Result
 capture, slow         worst setup 0.617 ns, hold 0.774 ns        PASS
 capture, fast         worst setup 0.927 ns, hold 1.349 ns        PASS
 arrival spread        0.179 ns slow, 0.088 ns fast (ADC link A)  PASS
-``core_clk``, slow    skew 0.399 ns, insertion 2.302 ns          PASS
-``core_clk``, fast    skew 0.172 ns, insertion 0.974 ns          PASS
+``core_clk``, slow    skew 0.495 ns func, 0.570 ns shift,        PASS
+                      insertion 3.164 ns
+``core_clk``, fast    skew 0.219 ns func, 0.263 ns shift,        PASS
+                      insertion 1.319 ns
 utilization           55.4 %                                     PASS
 scan shift            2,672, 2,672, 2,674 and 2,673 cycles       PASS
 outputs after reset   RTL and synthesized netlist                PASS

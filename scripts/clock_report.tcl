@@ -1,13 +1,14 @@
-# Clock skew and insertion delay from the sink pins, one corner per session
+# Clock skew and insertion delay from the sink pins, one mode and corner per session
 
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/checks"}]
 set skew_limit 0.6
 set insertion_limit 3.5
 
 proc fail {message} {
-  global corner
-  puts "FAIL: clock report, $corner corner: $message"
+  global mode corner
+  puts "FAIL: clock report, $mode mode, $corner corner: $message"
   exit 1
 }
 
@@ -64,7 +65,11 @@ if {[catch {
   }
   set tree_built [expr {$widest <= 64}]
   set ::clock_tree_built $tree_built
-  read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "flow/yasp_func.sdc"}]
+  set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "flow/yasp_$mode.sdc"}]
+  if {![file readable $sdc]} {
+    error "no constraints $sdc for the $mode mode"
+  }
+  read_sdc $sdc
 
   # parasitics: a given SPEF, else extracted from the wires, else estimated
   set routed 0
@@ -114,15 +119,14 @@ if {[catch {
   fail "cannot load the design: $message"
 }
 
-# Sinks are register and macro clock pins that the mode's clock reaches.
-# Each is timed from the clock edge that triggers it, which is the earlier
-# of the pin's two arrivals for a rising-edge sink and the later one less
-# half a period for a falling-edge sink. Both use the late arrivals, so the
-# derate is the same on every sink.
+# Sinks are the register, latch and SRAM clock pins that the mode's clock
+# reaches. In the shift mode the clock muxes add the link and SPI flops to
+# core_clk. Each sink is timed from the edge that triggers it, at the late
+# arrival, so the derate is the same on every sink.
 #
-# The input pad passes a falling edge about 0.55 ns later than a rising one
+# The input pad passes a falling edge about 0.6 ns later than a rising one
 # at the slow corner. That shortens the high phase but is not skew, so the
-# tree's skew takes each sink from the same edge at the pad's output, and
+# tree's skew takes each sink from its own edge at the pad's output, and
 # the insertion delay is taken from the chip's clock pin.
 proc pad_output {clock} {
   set port [get_full_name [lindex [get_property $clock sources] 0]]
@@ -133,10 +137,58 @@ proc pad_output {clock} {
   return $pin
 }
 
-# The timer builds its graph on the first report, and a pin's arrival
-# cannot be read before that.
+# Of a pin's two arrivals, one comes from the edge that triggers it, within
+# half a period, and the other from the opposite edge.
+proc edge_latency {pin edge half} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  set first [expr {min($rise, $fall)}]
+  set second [expr {max($rise, $fall)}]
+  if {$first >= $half || $second < $half} {
+    error "cannot tell the edges apart at [get_full_name $pin]: rise $rise ns, fall $fall ns, half period $half ns"
+  }
+  return [expr {$edge eq "rise" ? $first : $second - $half}]
+}
+
 set rows {}
 if {[catch {
+  # Clock gates are listed but are not sinks. A gate's clock pin lies ahead
+  # of the flops behind it by the gate and its branch, and the sign-off
+  # times the enable against that pin. A gate is a cell that checks an input
+  # against a pin which it also passes to an output.
+  set gate_pins {}
+  set gate_inputs [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $gate_inputs $master]} {
+      set checked {}
+      set passed {}
+      foreach cell [get_lib_cells -quiet */$master] {
+        foreach arcs [$cell timing_arc_sets] {
+          if {[$arcs from] eq "NULL"} {
+            continue
+          }
+          switch -- [$arcs role] {
+            setup {lappend checked [[$arcs from] name]}
+            combinational {lappend passed [[$arcs from] name]}
+          }
+        }
+      }
+      set inputs {}
+      foreach input [lsort -unique $checked] {
+        if {$input in $passed} {
+          lappend inputs $input
+        }
+      }
+      dict set gate_inputs $master $inputs
+    }
+    foreach input [dict get $gate_inputs $master] {
+      lappend gate_pins [get_pins [$inst getName]/$input]
+    }
+  }
+
+  # The timer builds its graph on the first report, and a pin's arrival
+  # cannot be read before that.
   report_worst_slack -max
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -155,18 +207,15 @@ if {[catch {
         if {[llength $clocks] > 1} {
           error "[get_full_name $pin] is clocked by [join $clocks {, }]"
         }
-        set rise [get_property $pin arrival_max_rise]
-        set fall [get_property $pin arrival_max_fall]
-        if {$edge eq "rise"} {
-          set latency [expr {min($rise, $fall)}]
-        } else {
-          set latency [expr {max($rise, $fall) - $half}]
-        }
+        set latency [edge_latency $pin $edge $half]
         lappend latencies [list $latency [get_full_name $pin] [expr {$latency - $root_delay($edge)}]]
       }
       if {[llength $latencies] > 0} {
         lappend rows [list $name $edge {*}[lsort -real -index 0 $latencies]]
         lappend all {*}$latencies
+      }
+      if {$name eq "core_clk"} {
+        set core_edge($edge) [lsort -real -index 2 $latencies]
       }
     }
     set pad_rows($name) [format "%-10s %9.3f %9.3f %9.3f  %s" $name $root_delay(rise) $root_delay(fall) \
@@ -177,6 +226,18 @@ if {[catch {
       }
       set core [lsort -real -index 0 $all]
       set core_tree [lsort -real -index 2 $all]
+
+      # gates at the rising edge that they pass on
+      set gates {}
+      foreach pin $gate_pins {
+        if {$name in [lmap item [get_property $pin clocks] {get_name $item}]} {
+          set rise [get_property $pin arrival_max_rise]
+          set edge [expr {$rise < $half ? "rise" : "fall"}]
+          set latency [expr {$edge eq "rise" ? $rise : $rise - $half}]
+          lappend gates [list $latency [get_full_name $pin] [expr {$latency - $root_delay($edge)}]]
+        }
+      }
+      set gates [lsort -real -index 2 $gates]
     }
   }
 } message]} {
@@ -207,12 +268,13 @@ if {$macro_sinks != $macros} {
 proc summary {name edge latencies {index 0}} {
   set first [lindex $latencies 0]
   set last [lindex $latencies end]
-  return [format "%-10s %-5s %6d %9.3f %9.3f %8.3f  %s" $name $edge [llength $latencies] \
-    [lindex $first $index] [lindex $last $index] [expr {[lindex $last $index] - [lindex $first $index]}] [lindex $last 1]]
+  return [format "%-10s %-5s %6d %9.3f %9.3f %8.3f  %s  %s" $name $edge [llength $latencies] \
+    [lindex $first $index] [lindex $last $index] [expr {[lindex $last $index] - [lindex $first $index]}] \
+    [lindex $last 1] [lindex $first 1]]
 }
 
-set report "Arrivals from the chip's clock pin, by the edge that triggers each sink\n\n"
-append report [format "%-10s %-5s %6s %9s %9s %8s  %s" clock edge sinks min_ns max_ns skew_ns latest]
+set heading [format "%-10s %-5s %6s %9s %9s %8s  %s  %s" clock edge sinks min_ns max_ns skew_ns latest earliest]
+set report "Arrivals from the chip's clock pin, by the edge that triggers each sink\n\n$heading"
 foreach row $rows {
   append report "\n" [summary {*}[lrange $row 0 1] [lrange $row 2 end]]
 }
@@ -222,12 +284,21 @@ append report [format "%-10s %9s %9s %9s  %s" clock rise_ns fall_ns fall-rise pa
 foreach name [lsort [array names pad_rows]] {
   append report "\n" $pad_rows($name)
 }
-append report "\n\nTree delay from the pad's output over every sink of core_clk, each from its own edge\n\n"
-append report [format "%-10s %-5s %6s %9s %9s %8s  %s" clock edge sinks min_ns max_ns skew_ns latest]
+append report "\n\nTree delay from the pad's output over every sink of core_clk, each from its own edge\n\n$heading"
+foreach edge {rise fall} {
+  if {[llength $core_edge($edge)] > 0} {
+    append report "\n" [summary core_clk $edge $core_edge($edge) 2]
+  }
+}
 append report "\n" [summary core_clk tree $core_tree 2]
+append report "\n\nClock gates of core_clk, from the pad's output, not counted as sinks\n\n"
+append report [format "%-10s %-5s %6s %9s %9s %8s  %s  %s" clock edge gates min_ns max_ns spread_ns latest earliest]
+if {[llength $gates] > 0} {
+  append report "\n" [summary core_clk gate $gates 2]
+}
 file mkdir $out_dir
-set file [open $out_dir/clock_report_$corner.rpt w]
-puts $file "Clock sinks at the $corner corner, $parasitics, [expr {$tree_built ? "" : "no clock tree, "}]layout $::env(DEF_FILE)\n"
+set file [open $out_dir/clock_report_${mode}_$corner.rpt w]
+puts $file "Clock sinks in the $mode mode at the $corner corner, $parasitics, [expr {$tree_built ? "" : "no clock tree, "}]layout $::env(DEF_FILE)\n"
 puts $file $report
 close $file
 puts $report
@@ -235,8 +306,8 @@ puts $report
 # verdict on the core clock
 set skew [expr {[lindex $core_tree end 2] - [lindex $core_tree 0 2]}]
 set insertion [lindex $core end 0]
-set verdict [format "core_clk at the %s corner: skew %.3f ns (limit %.1f), insertion %.3f ns (limit %.1f), %d sinks with %d SRAMs, %s%s" \
-  $corner $skew $skew_limit $insertion $insertion_limit [llength $core] $macro_sinks $parasitics \
+set verdict [format "core_clk in the %s mode at the %s corner: skew %.3f ns (limit %.1f), insertion %.3f ns (limit %.1f), %d sinks (%d falling-edge) with %d SRAMs, %s%s" \
+  $mode $corner $skew $skew_limit $insertion $insertion_limit [llength $core] [llength $core_edge(fall)] $macro_sinks $parasitics \
   [expr {$tree_built ? "" : ", no clock tree"}]]
 if {$skew > $skew_limit || $insertion > $insertion_limit || !$tree_built} {
   puts "FAIL: clock report, $verdict"
