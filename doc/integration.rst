@@ -5,54 +5,161 @@ Yurimaguas-ASP is handed over as a whole chip, not as a block. The die is
 2,571 um square, with a 70 um seal ring, a ring of 59 pads and the flat
 core of ``yasp_chip`` inside it, all on IHP SG13G2. The package and board
 teams get the layout, an abstract of the die with its bond pads, timing
-models at the pins, parasitics, the netlist and the constraints of both
-modes.
+models at the pins for both modes, parasitics, the netlist, the
+constraints of both modes and the pad order. The chip is not signed off.
+The open items stand in ``signoff/pending`` and the README gives the state.
 
 Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/`` from one routed
-layout. The rules are in ``scripts/handoff.mk`` and the OpenROAD sessions in
-``scripts/handoff_views.tcl``. Each view also has a target of its own
-(``handoff-gds``, ``handoff-lef``, ``handoff-lib``, ``handoff-spef``,
-``handoff-netlist``, ``handoff-sdc`` and ``handoff-manifest``).
+layout, and ``make handoff-check`` reads each of them back in the tool that
+consumes it. ``HANDOFF_LAYOUT`` names the folder of the routed layout and
+``HANDOFF_DIR`` the output folder. The rules are in ``scripts/handoff.mk``,
+the OpenROAD sessions in ``scripts/handoff_views.tcl`` and the readers in
+``scripts/handoff_readback.tcl`` and ``scripts/handoff_readback_gds.py``.
 
-========================== ==============================================================
-File                       Contents
-========================== ==============================================================
-``yasp_chip.gds``          the layout with seal ring and fill, top cell ``yasp_chip``
-``yasp_chip.lef``          abstract of the die: outline, bond pads as pins, blockages
-``yasp_chip_CORNER.lib``   timing model at the pins in the functional mode
-``yasp_chip_CORNER.spef``  parasitics of the signal nets
-``yasp_chip.v``            netlist of the routed chip
-``yasp_chip_pg.v``         the same netlist with supply ports and supply pins
-``yasp_chip_func.sdc``     constraints of the functional mode
-``yasp_chip_shift.sdc``    constraints of scan shift
-``yasp_chip.manifest``     SHA-256 of every view, the commit and the layout's DEF
-========================== ==============================================================
+============================== ===============================================================
+File                           Contents
+============================== ===============================================================
+``yasp_chip.gds``              the layout with seal ring and fill, top cell ``yasp_chip``
+``yasp_chip.lef``              abstract of the die: outline, bond pads as pins, blockages
+``yasp_chip_func_CORNER.lib``  timing model at the pins in the functional mode
+``yasp_chip_shift_CORNER.lib`` timing model at the pins in scan shift
+``yasp_chip_CORNER.spef``      parasitics of every signal net, the pad nets included
+``yasp_chip.v``                netlist of the routed chip
+``yasp_chip_pg.v``             the same netlist with supply ports and supply pins
+``yasp_chip_func.sdc``         constraints of the functional mode
+``yasp_chip_shift.sdc``        constraints of scan shift
+``yasp_chip_pads.rst``         pad table written from the same layout
+``yasp_chip.manifest``         SHA-256 of every view, the commit and the layout's DEF
+============================== ===============================================================
 
-CORNER is ``slow``, ``typ`` or ``fast``.
+CORNER is ``slow``, ``typ`` or ``fast``. The GDS is a copy of the flow's
+filled GDS, the one that the sign-off reads. The other views are written by
+OpenROAD from the routed DEF and the kit's LEFs, because OpenROAD cannot
+read the router's own database. A session stops if that DEF is older than
+the database, and each view is written under a temporary name and kept only
+when it is complete. A delivery can be checked in its folder with
+``sha256sum -c yasp_chip.manifest``.
 
-The GDS is a copy of the flow's filled GDS, the one that the sign-off reads.
-The other views are written by OpenROAD from the routed DEF and the kit's
-LEFs. OpenROAD cannot read the router's own database, whose schema is newer,
-so it reads the DEF that the flow writes from that database, and a session
-stops if that DEF is older than the database.
+Each corner has sessions of its own, which load only that corner's
+Liberty, and each session lists the libraries it holds in its log. The
+functional session extracts the layout, scales the parasitics, writes the
+SPEF, reads it back and writes the functional model. The shift session
+reads the same SPEF and writes the shift model. We keep the corners apart
+because a session with several corners loaded gives the fast model the slow
+delays, which would hide hold misses at the board.
 
-Each corner has a session of its own, which loads only that corner's
-Liberty, extracts the layout, scales the parasitics, writes the SPEF, reads
-it back and then writes the timing model. We keep the corners apart because
-a session with several corners loaded can give the fast model the slow
-corner's clock-to-output, which would hide hold misses at the board. A
-session writes each view under a temporary name and fails on a missing
-input, an error or an empty view, and make checks every view once more. The
-logs are in ``build/handoff/logs/``.
+Supplies
+--------
 
-A delivery can be checked in its folder with ``sha256sum -c
-yasp_chip.manifest``, which skips the manifest's comment lines.
+====== ============================ ================================================ ==========================
+Supply Voltage, slow / typ / fast   Pads                                             Feeds
+====== ============================ ================================================ ==========================
+VDD    1.08 / 1.20 / 1.32 V         ``u_pad_vdd_west``, ``_north``, ``_south``,      core and the pads' logic
+                                    ``_east``
+VSS    0 V                          ``u_pad_vss_west``, ``_north``, ``_south``,      core ground
+                                    ``_east``
+IOVDD  3.0 / 3.3 / 3.6 V            ``u_pad_iovdd_west``, ``_north``, ``_south``,    pad drivers and receivers
+                                    ``_east``
+IOVSS  0 V                          ``u_pad_iovss_west``, ``_north``, ``_south``,    pad ground
+                                    ``_east``
+====== ============================ ================================================ ==========================
 
-Corners
--------
+Every edge has one pad of each supply, and every supply pad stands alone
+between I/O fillers. The pads' own Liberty gives the signal pins the levels
+of IOVDD and IOVSS, so the board sees 3.3 V CMOS at the typical corner.
+``yasp_chip_pg.v`` connects every supply pin of the cells, SRAMs and pads to
+its supply port.
+
+Pads and bond pads
+------------------
+
+The chip has 14 pads on the west edge, 14 on the north, 12 on the south and
+19 on the east. The order along each edge, the reasons for it and the pad
+table are in the document "Pad order". The LEF describes the die as one
+macro of 2,571 by 2,571 um with its origin at the lower left corner of the
+die. Every signal port is a pin of the same name (bus bits as
+``adc_a_data[0]``) whose only shape is its 70 by 70 um bond pad on
+TopMetal2. The bond pads lie 70 um in from the die edge, just inside the
+seal ring, at a pitch of 80 um or more. Each supply is one pin with four
+shapes, one bond pad on each edge. Metal1 to TopMetal2 are blocked over the
+whole die inside the seal ring, so nothing can be routed across the chip.
+The passivation openings are only in the GDS.
+
+Clocks
+------
+
+============= ================================ ====== ===================== ==========================================
+Pin           Source                           Side   Frequency, edges      Clocks
+============= ================================ ====== ===================== ==========================================
+``core_clk``  board oscillator                 south  115 MHz, rising       everything but the receivers and SPI shift
+``adc_dco_a`` forwarded by ADC A               west   50 MHz, both          ADC link A capture, its FIFO's write side
+``adc_dco_b`` forwarded by ADC B               north  50 MHz, both          ADC link B capture, its FIFO's write side
+``pos_clk``   forwarded by the metrology board south  50 MHz, both          position link capture, its FIFO's write side
+``spi_sck``   sensor controller                east   up to 20 MHz, both    SPI shift register, MOSI at the rise,
+                                                                            MISO at the fall
+============= ================================ ====== ===================== ==========================================
+
+The clocks are asynchronous to each other. The falling edge of a link clock
+reaches its capture flops through an inverted branch, since the kit has no
+falling-edge flop. In shift mode every domain runs from ``core_clk`` through
+its clock mux.
+
+Modes
+-----
+
+======= ============= =========== ================================= =========================
+Mode    ``test_mode`` ``scan_en`` ``core_clk``                      Constraints
+======= ============= =========== ================================= =========================
+func    0             0           115 MHz (8.695 ns)                ``yasp_chip_func.sdc``
+shift   1             1           25 MHz (40 ns), clocks every flop ``yasp_chip_shift.sdc``
+======= ============= =========== ================================= =========================
+
+``test_mode`` and ``scan_en`` are held at these levels through each mode.
+For scan shift the tester sets ``test_mode`` high, holds ``rst_n`` and
+``spi_cs_n`` high and the link and SPI inputs still, raises ``scan_en`` and
+clocks ``core_clk``. What the pins do with ``test_mode`` high, and the
+tester's budget at ``scan_in`` and ``scan_out``, are in the interface
+specification, section Pins. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. The flow's scan report of this layout and the project's
+scan shift check give:
+
+===== ====== ============== ====================
+Chain Flops  Lockup latches Shift length, cycles
+===== ====== ============== ====================
+0     2,672  0              2,672
+1     2,672  4              2,672
+2     2,672  5              2,674
+3     2,673  3              2,673
+===== ====== ============== ====================
+
+A tester must use the shift lengths, not the flop counts. Chain 2 holds two
+runs of falling-edge capture flops, and each costs one cycle more (the
+document "Layout checks", section Scan shift). In functional mode
+``scan_out`` carries the ends of the chains and means nothing.
+
+Both SDCs make their clocks propagated only when the Tcl variable
+``::clock_tree_built`` is 1, so set it before reading them with the routed
+netlist. Both drive every input from ``sg13g2_buf_4`` and load every output
+with 10 pF.
+
+Reset
+-----
+
+``rst_n`` is the only reset pin. It is asserted asynchronously and released
+through a two-stage synchronizer in each running clock domain, so
+``core_clk`` must run when it rises. At power-up the board holds
+``test_mode`` and ``scan_en`` low and ``rst_n`` low until the supplies and
+``core_clk`` are stable, then releases ``rst_n``. The minimum length of
+``rst_n`` and of the soft link resets, and when the first SPI access and the
+first link frame may follow each, are in the interface specification,
+section Resets. In shift mode ``rst_n`` reaches the flops directly and must
+be held high while the chains shift.
+
+Corners and sign-off
+--------------------
 
 ====== ===================== ========================= ===================== ========
 Corner Cells                 Pads                      SRAMs                 RC scale
@@ -66,172 +173,124 @@ Each corner loads the kit's own Liberty from ``$PDK_ROOT/ihp-sg13g2/libs.ref``,
 and the table gives the end of each file name. The cells' files begin with
 ``sg13g2_stdcell_``, the pads' with ``sg13g2_io_`` and the SRAMs' with
 ``RM_IHPSG13_1P_512x64_c2_bm_bist_`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist_``.
-The parasitics come from OpenROAD's extractor with the pattern rules of the
-IHP SG13G2 platform in the OpenROAD flow scripts (``IHP_rcx_patterns.rules``).
-The rules are nominal, so resistance and both kinds of capacitance are
-scaled by the factor in the table, as the sign-off's max and min RC corners
-are and as our own layout checks do. The sign-off judges the slow and fast
-corners, and the typical views serve estimates only. Note that the kit
-characterizes its SRAMs at -55 C for the fast corner, while the cells and
-pads are at -40 C.
+Note that the kit characterizes its SRAMs at -55 C for the fast corner,
+while the cells and pads are at -40 C. The parasitics come from OpenROAD's
+extractor with the pattern rules of the IHP SG13G2 platform in the OpenROAD
+flow scripts. The rules are nominal, so resistance and both kinds of
+capacitance are scaled by the factor in the table, as the sign-off's max and
+min RC corners are.
 
-Modes
------
+The sign-off times setup and hold in both modes at the slow and the fast
+corner, with these parasitics and with on-chip variation as timing derates
+of 0.95 (early) and 1.05 (late) on every cell and net delay. The clock
+uncertainties are in the SDCs: for setup 3 % of the period on ``core_clk``
+in both modes, 0.6 ns on the link clocks and 1.5 ns on ``spi_sck``, and
+0.05 ns for hold on every clock. The typical views serve estimates only.
 
-======= ============= =========== ================================= =========================
-Mode    ``test_mode`` ``scan_en`` ``core_clk``                      Constraints
-======= ============= =========== ================================= =========================
-func    0             0           115 MHz (8.695 ns)                ``yasp_chip_func.sdc``
-shift   1             1           25 MHz (40 ns), clocks every flop ``yasp_chip_shift.sdc``
-======= ============= =========== ================================= =========================
+Board timing
+------------
 
-Both SDCs make their clocks propagated only when the Tcl variable
-``::clock_tree_built`` is 1, so set it before reading them with the routed
-netlist. Both carry the 5 % on-chip variation as timing derates, drive every
-input from ``sg13g2_buf_4`` and load every output with 10 pF.
+Each link's transmitter must present data and frame at the pins within the
+valid window of the interface specification, section Links, measured
+against the forwarded clock at its own pin. ADC skew, board routing and the
+match between the clock and data traces share what the bit leaves outside
+that window. The capture table at the end of this document gives, per pin
+and clock edge, the setup and hold slack at the capture flops and the
+remaining window, which is how far the valid window at the pins could
+shrink before a check fails. The SPI timing at the pins is in the interface
+specification, section SPI, and the behaviour of ``irq`` in section
+Interrupt.
+
+The hand-off netlist with the SPEF of each corner and the functional SDC
+(its driving cell left out, as for the models) gives this worst slack at the
+pins, in ns, in the readback of ``make handoff-check`` on the layout of the
+capture table (the run record "Hand-off views read back"):
+
+================ ================ ================ ================
+Pins             Slow             Typical          Fast
+                 setup / hold     setup / hold     setup / hold
+================ ================ ================ ================
+ADC link A       0.882 / 0.869    0.983 / 1.177    1.036 / 1.357
+ADC link B       0.930 / 0.853    1.008 / 1.180    1.051 / 1.395
+position link    1.737 / 1.710    1.896 / 2.079    1.985 / 2.288
+``spi_mosi``     7.398 / 9.978    7.865 / 9.942    8.133 / 9.906
+``scan_in``      3.550 / 0.530    4.404 / 0.316    4.895 / 0.217
+``spi_miso``     10.368 / 31.769  13.554 / 28.900  15.214 / 27.499
+``irq``          2.346 / none     4.855 / none     6.104 / none
+================ ================ ================ ================
+
+The ``spi_miso`` setup slack is what remains of the 20 ns after the SCK fall
+once the chip's delay into 10 pF and the 1.5 ns uncertainty are taken off.
+The ``irq`` slack is taken against one core period from the clock at its
+register, and ``irq`` has no hold relation. ``scan_out`` is not timed in the
+functional mode.
 
 Timing models
 -------------
 
-The models describe the chip at its pins in the functional mode:
+======================== ================================== ==============================
+Pins                     Arcs in the functional model       Reference
+======================== ================================== ==============================
+link data and frame pins setup and hold                     both edges of the link's clock
+``spi_mosi``             setup and hold                     ``spi_sck`` rising
+``spi_miso``             clock to output, 1 to 15 pF        ``spi_sck`` falling
+``irq``                  clock to output, 1 to 15 pF        ``core_clk`` rising
+``rst_n``, ``spi_cs_n``  setup, from the max-delay bounds   each clock that they reach
+``scan_in[3:0]``         setup and hold                     ``core_clk`` rising
+``scan_out[3:0]``        clock to output, 1 to 15 pF        ``core_clk`` rising
+clock pins               insertion delay, min and max
+======================== ================================== ==============================
 
-========================== ================================== ==============================
-Pins                       Arcs                               Reference
-========================== ================================== ==============================
-link data and frame pins   setup and hold                     both edges of the link's clock
-``spi_mosi``               setup and hold                     ``spi_sck`` rising
-``spi_miso``               clock to output, 1 to 15 pF        ``spi_sck`` falling
-``irq``                    clock to output, 1 to 15 pF        ``core_clk`` rising
-``rst_n``, ``spi_cs_n``    setup, from the max-delay bounds   each clock that they reach
-``scan_in[3:0]``           setup and hold                     ``core_clk`` rising
-``scan_out[3:0]``          clock to output, 1 to 15 pF        ``core_clk`` rising
-clock pins                 insertion delay, min and max
-``test_mode``, ``scan_en`` none
-========================== ================================== ==============================
+The shift models time ``scan_in`` (setup and hold), ``scan_out``, ``irq``
+and ``spi_miso`` (clock to output) and the static pins (setup, from their
+max-delay bound) against ``core_clk``, which is their only clock. Both
+models were written from their mode's SDC without its ``set_driving_cell``
+line, because the model would otherwise count the board's driving cell into
+every arc. They list the four supplies as input pins without arcs.
 
-For example, the slow model asks ``adc_a_data[0]`` to be stable from 0.09
-ns to 0.76 ns after each rising edge of ``adc_dco_a`` at the pins, and the
-ADC holds its data 1.75 ns either side of the edge.
+The model writer leaves the timing derates out of every arc. A model's
+setup and hold checks at the pins are therefore free of the 5 % on-chip
+variation of the chip's own clock and data paths, and derates at the board
+do not reach them. Read in OpenSTA as a block with the functional SDC, the
+slow model shows about 0.15 ns more setup slack and 0.06 ns more hold slack
+on ADC link A than the netlist above, and 0.24 ns more hold slack on
+``scan_in``. The link and scan pins must therefore be
+judged on the netlist and SPEF, or on the capture table, and not on the
+models alone. The clock-to-output arc of ``irq`` includes the clock tree,
+which the functional SDC's bound leaves out, so the model reads about 2.2
+ns worse than the chip at that pin. The arcs of ``rst_n`` and ``spi_cs_n``
+only restate their max-delay bounds, since both are asynchronous.
 
-The models were written from the functional SDC without its
-``set_driving_cell`` line, because the model would otherwise count the
-board's driving cell into every arc. The 5 % derate is inside the arcs, so
-the models must not be derated again. The arcs of ``rst_n`` and
-``spi_cs_n`` only restate their max-delay bounds, since both are
-asynchronous. The scan pins keep the arcs of the first and last flop of
-each chain, which the functional SDC bounds for ``scan_in`` and leaves
-untimed for ``scan_out``, so they are for reference only. There is no model
-of the shift mode.
+The SPEF holds every signal net. The 43 nets from the bond pads to the pad
+cells are special nets in the layout, which the extractor skips, so each
+session turns them into routed signal nets first, with their TopMetal2
+strap from the bond pad's centre to the pad cell's pin. Each then carries
+about 0.24 ohm and 2.6 fF at the slow corner. The bond pad's own plate is a
+pin shape and carries no parasitics, and the package model must include
+it. The supply grid is not extracted.
 
-The hand-off run on the routed layout of commit ``cf8578a`` (DEF SHA-256
-``3c027d4d...``, as in the manifest) gave these figures in its sessions
-(``build/handoff/logs/timing_*.log``) and models:
+Estimates
+---------
 
-====== ============ =========== ============================= ==================== =======
-Corner Setup slack  Hold slack  ``core_clk`` rise, min / max  ``spi_miso`` 10 pF   Session
-====== ============ =========== ============================= ==================== =======
-slow   0.544 ns     0.167 ns    1.81 / 2.32 ns                7.74 ns              29 s
-typ    0.983 ns     0.080 ns    1.14 / 1.48 ns                4.71 ns              28 s
-fast   1.036 ns     0.031 ns    0.76 / 0.98 ns                3.13 ns              28 s
-====== ============ =========== ============================= ==================== =======
-
-The slack is the worst over every path of the functional mode in the
-session. The clock column gives the model's insertion arcs from the pin,
-and the ``spi_miso`` column the later of its rising and falling delay after
-the SCK fall, read off the model's table at 10 pF. The hand-off netlist,
-read back in OpenSTA with the SPEF and the kit's Liberty of the same corner,
-gave the same worst slack at the slow and the fast corner, so the netlist
-and the SPEF agree. The whole ``make -j4 handoff`` took 94 s, with one
-session at a time.
-
-Pins and bond pads
-------------------
-
-The LEF describes the die as one macro of 2,571 by 2,571 um with its origin
-at the lower left corner of the die. Every signal port is a pin of the same
-name (bus bits as ``adc_a_data[0]``) whose only shape is its 70 by 70 um
-bond pad on TopMetal2. The bond pads lie 70 um in from the die edge, just
-inside the seal ring, at a pitch of 80 um or more. Each of the four supplies
-is one pin with four shapes, one bond pad on each edge. Metal1 to TopMetal2
-are blocked over the whole die inside the seal ring (70 um to 2,501 um), so
-nothing can be routed across the chip. The passivation openings are only in
-the GDS.
-
-``doc/pad_order.rst`` lists the pads in order along each edge with their
-instances. The coordinates of the built die are those of the LEF.
-
-Supplies
---------
-
-====== ============================ ===== ==========================
-Supply Voltage, slow / typ / fast   Pads  Feeds
-====== ============================ ===== ==========================
-VDD    1.08 / 1.20 / 1.32 V         4     core and the pads' logic
-VSS    0 V                          4     core ground
-IOVDD  3.0 / 3.3 / 3.6 V            4     pad drivers and receivers
-IOVSS  0 V                          4     pad ground
-====== ============================ ===== ==========================
-
-Every edge has one pad of each supply, and every supply pad stands alone
-between I/O fillers. The pads' own Liberty gives the signal pins the levels
-of IOVDD and IOVSS, so the board sees 3.3 V CMOS at the typical corner.
-``yasp_chip_pg.v`` connects the pads' supply pins to the four supply ports.
-
-Clocks
-------
-
-============= ====== ===================== ====================================================
-Pin           Edge   Frequency             Clocks
-============= ====== ===================== ====================================================
-``core_clk``  south  115 MHz               everything but the receivers and the SPI shift logic
-``adc_dco_a`` west   50 MHz, both edges    ADC link A capture and the write side of its FIFO
-``adc_dco_b`` north  50 MHz, both edges    ADC link B capture and the write side of its FIFO
-``pos_clk``   south  50 MHz, both edges    position link capture and the write side of its FIFO
-``spi_sck``   east   up to 20 MHz          SPI shift register, MOSI at the rise, MISO at the fall
-============= ====== ===================== ====================================================
-
-The clocks are asynchronous to each other. In shift mode every domain runs
-from ``core_clk`` through its clock mux.
-
-Reset
------
-
-``rst_n`` is active low and asserted asynchronously. It must stay low for
-at least 100 ns and is released through a two-stage synchronizer in each
-running clock domain. The first SPI access may start 100 ns after ``rst_n``
-rises. The soft resets of the links and their timing are in
-``doc/interface.rst``. In shift mode ``rst_n`` reaches the flops directly
-and must be held high while the chains shift.
-
-Test mode and scan
-------------------
-
-``test_mode`` and ``scan_en`` must be held low in functional operation. In
-shift mode the tester drives ``scan_in`` and takes ``scan_out`` with 12 ns
-outside the chip each, and ``scan_in`` may change at the clock edge. Chain k
-runs from ``scan_in[k]`` to ``scan_out[k]``. The flow's scan report of this
-layout (``scan_chains.rpt``) gives:
-
-===== ====== ==============
-Chain Flops  Lockup latches
-===== ====== ==============
-0     2,672  0
-1     2,672  4
-2     2,672  5
-3     2,673  3
-===== ====== ==============
-
-In functional mode ``scan_out`` carries the ends of the chains and means
-nothing.
+The SRAM macros are abstract views from the kit: a LEF and a Liberty at
+each corner, with timing and power at their pins and no extraction inside
+them. The workload power of 40.4 mW and the static IR drop of 0.34 % (VDD)
+and 0.29 % (VSS) from sign-off run 05 are typical-corner figures that rest
+on these models, so they are estimates. The typical timing views are
+estimates as well, since the sign-off judges only the slow and the fast
+corner.
 
 Known limits
 ------------
 
-* The chip is not signed off. The open items stand in ``signoff/pending``
-  and the README gives the state.
-* The timing models cover the functional mode only.
-* The SPEF holds every signal net but the 43 from the bond pads to the pad
-  cells, which are special wires and carry no parasitics. The supply grid is
-  not extracted.
 * The netlists leave out the physical-only cells: bond pads, pad fillers,
   corner cells and fill cells.
+* The pad table of this layout files the 19 east-edge pads under the north
+  edge at one centre, and ``make handoff-check`` fails on it. The LEF and
+  the GDS place them correctly. From south to north the east edge carries
+  VSS, IOVDD, ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``,
+  ``scan_out[1]``, ``scan_en``, ``test_mode``, ``spi_cs_n``, ``spi_sck``,
+  ``spi_mosi``, ``spi_miso``, ``irq``, ``scan_in[2]``, ``scan_out[2]``,
+  ``scan_in[3]``, ``scan_out[3]``, IOVSS and VDD.
+
+.. include:: capture_table.rst

@@ -12,9 +12,17 @@ each channel, and the order-to-order asymmetry of each color. The period
 estimate is corrected from the phase difference between the two halves of
 the scan, over up to four passes.
 
-The chip is built flat on IHP SG13G2 with a pad ring, a 115 MHz core clock,
-about 32,000 standard cells and six SRAM macros. The pins, registers and
-protocols are in ``doc/interface.rst``.
+The chip is built flat on IHP SG13G2 with a pad ring, a 115 MHz core clock
+and six SRAM macros. Its planned size is about 48,000 standard cells after
+synthesis with two fit lanes and about 56,000 with four, well over the first
+estimate of 32,000. The kit has no full-adder or half-adder cell, so
+synthesis builds every adder and multiplier from simpler gates, and the
+arithmetic units take most of the cells: about 14,000 in the solver, about
+9,000 each in the resampler and the phase generator, and about 3,500 in each
+lane (the synthesis run record "Synthesis run: four fit lanes against two",
+section Cell counts). Two to four fit lanes remain the accepted range, and
+the chip is built with two. The pins, registers and protocols are in
+``doc/interface.rst``.
 
 Units
 -----

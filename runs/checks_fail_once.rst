@@ -28,6 +28,22 @@ figure is read::
 The first message read only the error code. The scripts now test the file
 first and name it, as the utilization line shows.
 
+The clock check now runs the shift mode as well. It was given three bad
+inputs in that mode at the slow corner, on the routed layout of sign-off
+run 05, each through the target's command for one session with
+``SDC_FILE`` or ``MODE`` set. A copy of the shift constraints that gives
+ADC link A's clock mux 1 ns from its ``core_clk`` input to its output makes
+that link's flops late. A copy with a 4 ns shift period puts the tree's
+delay beyond half a period, where the two edges at a sink cannot be told
+apart. A mode without constraints stops before any figure is read::
+
+    FAIL: clock report, core_clk in the shift mode at the slow corner: skew 1.161 ns (limit 0.6), insertion 3.907 ns (limit 3.5), 10707 sinks (32 falling-edge) with 6 SRAMs, extracted with RC x 1.11
+    FAIL: clock report, shift mode, slow corner: cannot tell the edges apart at scan_lockup_1_1/GATE_N: rise 5.205275 ns, fall 2.530016 ns, half period 2.0 ns
+    FAIL: clock report, test mode, slow corner: cannot load the design: no constraints flow/yasp_test.sdc for the test mode
+
+The functional mode cannot see the slow mux, because ``test_mode`` holds it
+on the link's own clock there.
+
 The current density check was first run with no sign-off output at all, and
 then on a power grid analysis of our own of the routed layout (typical
 corner, default activity), in the sign-off's file format. The second run
@@ -98,6 +114,33 @@ with a stage input named that does not exist, and stopped the flow::
 with ``pad_order: ... is not a DEF with units and a die area`` (exit 1),
 and before the special nets were read it stopped on the first signal pad
 with ``pad u_pad_adc_a_data_0 carries no chip pin``.
+
+Capture table document
+----------------------
+
+``make capture-table`` writes the committed capture table from the rows
+that the two corner sessions leave behind. Its last step was given bad rows
+of the routed layout's two corners, in a folder of their own, before the
+committed table was written. A copy of the slow rows cut in the middle of a
+number, one cut in the middle of a line, one without its last ten lines, a
+missing fast corner and fast rows stamped with another DEF were each
+refused, and no table was written::
+
+    FAIL: capture table document ...: line 34 of .../cut/capture_slow.tsv does not add up: slack adc_b adc_b_data[6] fall 0.837995 0.792851 1.630
+    FAIL: capture table document ...: line 35 of .../cut/capture_slow.tsv does not parse: slack adc_b adc_b_dat
+    FAIL: capture table document ...: .../lines/capture_slow.tsv lacks spread rows of link adc_a
+    FAIL: capture table document ...: the fast corner is missing (.../missing/capture_fast.tsv)
+    FAIL: capture table document ...: .../stale/capture_fast.tsv was not made from build/handoff_src/6_final.def as it is now
+
+Fast rows with the hold slack of ``pos_data[2]`` on the falling edge set to
+-0.120 ns gave a table that says so, and the step failed::
+
+    The acceptance rule is not met: 1 pin edges have negative setup or hold
+    slack (pos_data[2] fall (fast)).
+    FAIL: capture table document ...: 46 pin edges, 1 slack misses, 0 spread misses
+
+Through make, with a DEF that does not exist, both corners and the table
+failed, and the target exited with 2.
 
 Not checked
 -----------

@@ -10,6 +10,223 @@ proc fail {message} {
   exit 1
 }
 
+# links, their clocks and pins
+set links {
+  adc_a adc_dco_a {adc_a_frame adc_a_data[*]}
+  adc_b adc_dco_b {adc_b_frame adc_b_data[*]}
+  pos   pos_clk   {pos_frame pos_data[*]}
+}
+
+proc rst_table {file widths header rows} {
+  set rule [join [lmap width $widths {string repeat = $width}] " "]
+  set format [join [lmap width $widths {format "%%-%ds" $width}] " "]
+  puts $file $rule
+  puts $file [string trimright [format $format {*}$header]]
+  puts $file $rule
+  foreach row $rows {
+    puts $file [string trimright [format $format {*}$row]]
+  }
+  puts $file "$rule\n"
+}
+
+# A paragraph of text, wrapped for the document
+proc paragraph {file text} {
+  set line ""
+  foreach word [regexp -all -inline {\S+} $text] {
+    if {$line ne "" && [string length "$line $word"] > 76} {
+      puts $file $line
+      set line $word
+    } else {
+      set line [string trimleft "$line $word"]
+    }
+  }
+  puts $file "$line\n"
+}
+
+# The committed document joins the rows of both corners. It is written
+# only when both corners were run on the given layout and every line of
+# their rows reads back.
+if {$corner eq "document"} {
+  set document $::env(TABLE_FILE)
+  set def_file $::env(DEF_FILE)
+  proc refuse {message} {
+    global document
+    puts "FAIL: capture table document $document: $message"
+    exit 1
+  }
+  if {![file readable $def_file]} {
+    refuse "no layout $def_file"
+  }
+  set stamp "# $def_file [file mtime $def_file]"
+  set link_names [lmap {link clock patterns} $links {set link}]
+  set number {^-?[0-9]+(\.[0-9]+)?([eE][-+]?[0-9]+)?$}
+  set table [dict create]
+  set spreads [dict create]
+  set parasitics [dict create]
+  foreach name {slow fast} {
+    set path $out_dir/capture_$name.tsv
+    if {![file readable $path]} {
+      refuse "the $name corner is missing ($path)"
+    }
+    set file [open $path]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    if {[lindex $lines 0] ne $stamp} {
+      refuse "$path was not made from $def_file as it is now"
+    }
+    if {![string match "# *" [lindex $lines 1]]} {
+      refuse "$path names no parasitics"
+    }
+    dict set parasitics $name [string range [lindex $lines 1] 2 end]
+    set count 2
+    foreach line [lrange $lines 2 end] {
+      incr count
+      set fields [split $line \t]
+      set kind [lindex $fields 0]
+      if {$kind eq "slack" && [llength $fields] == 7} {
+        lassign $fields kind link pin edge setup hold window
+        set values [list $setup $hold $window]
+      } elseif {$kind eq "spread" && [llength $fields] == 5} {
+        lassign $fields kind link edge transition spread
+        set values [list $spread]
+      } else {
+        refuse "line $count of $path does not parse: $line"
+      }
+      if {$link ni $link_names || $edge ni {rise fall}
+          || ($kind eq "spread" && $transition ni {rise fall})
+          || [llength [lsearch -all -not -regexp $values $number]] > 0} {
+        refuse "line $count of $path does not parse: $line"
+      }
+      if {$kind eq "slack" && abs($window - $setup - $hold) > 1e-6} {
+        refuse "line $count of $path does not add up: $line"
+      }
+      if {$kind eq "slack"} {
+        dict set table [list $link $pin $edge] $name $values
+      } else {
+        dict set spreads $link $name "$edge $transition" $spread
+      }
+    }
+    foreach link $link_names {
+      if {![dict exists $spreads $link $name] || [dict size [dict get $spreads $link $name]] != 4} {
+        refuse "$path lacks spread rows of link $link"
+      }
+    }
+  }
+
+  # Both corners must give the same pins, each with both capture edges.
+  set pins [dict create]
+  dict for {key corners} $table {
+    lassign $key link pin edge
+    dict lappend pins [list $link $pin] $edge
+    foreach name {slow fast} {
+      if {![dict exists $corners $name]} {
+        refuse "$pin $edge has no row at the $name corner"
+      }
+    }
+  }
+  dict for {key edges} $pins {
+    if {[lsort $edges] ne {fall rise}} {
+      refuse "[lindex $key 1] lacks a capture edge"
+    }
+  }
+  foreach link $link_names {
+    if {[llength [dict filter $pins key "$link *"]] == 0} {
+      refuse "no rows of link $link"
+    }
+  }
+
+  # acceptance: non-negative setup and hold slack at both corners
+  set misses {}
+  dict for {key corners} $table {
+    dict for {name values} $corners {
+      lassign $values setup hold
+      if {$setup < 0 || $hold < 0} {
+        lappend misses "[lindex $key 1] [lindex $key 2] ($name)"
+      }
+    }
+  }
+  set over {}
+  set spread_rows {}
+  foreach {link clock patterns} $links {
+    set row [list $link $clock]
+    foreach name {slow fast} {
+      set worst [tcl::mathfunc::max {*}[dict values [dict get $spreads $link $name]]]
+      lappend row [format %.3f $worst]
+      if {$worst > $spread_limit} {
+        lappend over "$link ($name)"
+      }
+    }
+    lappend spread_rows $row
+  }
+
+  # provenance
+  if {[catch {
+    set commit [exec git rev-parse HEAD]
+    set changes [exec git status --porcelain -- . ":!$document"]
+    set layout [lindex [exec sha256sum $def_file] 0]
+  } message]} {
+    refuse "cannot name the commit or the layout: $message"
+  }
+  set commit_text "commit ``[string range $commit 0 11]``"
+  if {$changes ne ""} {
+    append commit_text " with uncommitted changes"
+  }
+
+  set rows {}
+  dict for {key corners} $table {
+    set row $key
+    foreach name {slow fast} {
+      lappend row {*}[lmap value [dict get $corners $name] {format %.3f $value}]
+    }
+    lappend rows $row
+  }
+  set pin_edges [dict size $table]
+  file mkdir [file dirname $document]
+  set file [open $document.partial w]
+  puts $file ".. Generated by scripts/capture_table.tcl through make capture-table,"
+  puts $file "   from $commit_text and the routed layout"
+  puts $file "   of DEF SHA-256 $layout. Do not edit.\n"
+  puts $file "Link capture table\n------------------\n"
+  if {[regexp {^extracted with (.*)$} [dict get $parasitics slow] -> slow_rc]
+      && [regexp {^extracted with (.*)$} [dict get $parasitics fast] -> fast_rc]} {
+    set source "Parasitics were extracted from the layout with $slow_rc at the slow\
+      corner and $fast_rc at the fast corner."
+  } else {
+    set source "Parasitics at the slow corner: [dict get $parasitics slow]. At the\
+      fast corner: [dict get $parasitics fast]."
+  }
+  paragraph $file "The table was generated by ``make capture-table`` from $commit_text\
+    and the routed layout whose DEF has SHA-256 ``[string range $layout 0 15]...``.\
+    $source"
+  if {[llength $misses] == 0} {
+    paragraph $file "Every lane meets the acceptance rule: all $pin_edges pin edges have\
+      non-negative setup and hold slack at the slow and the fast corner."
+  } else {
+    paragraph $file "The acceptance rule is not met: [llength $misses] pin edges have\
+      negative setup or hold slack ([join $misses {, }])."
+  }
+  paragraph $file "Slack and window are in ns. Each row gives the worst of both data\
+    transitions at the flops that capture the pin on that clock edge, and the window\
+    is setup plus hold slack."
+  rst_table $file {5 14 4 11 11 11 11 11 11} \
+    {Link Pin Edge "Slow setup" "Slow hold" "Slow window" "Fast setup" "Fast hold" "Fast window"} $rows
+  if {[llength $over] == 0} {
+    paragraph $file "The arrival spread across each link's data and frame pins is within\
+      the specification's $spread_limit ns at both corners. The table gives the worst\
+      over both capture edges and data transitions, in ns."
+  } else {
+    paragraph $file "The arrival spread across the data and frame pins exceeds the\
+      specification's $spread_limit ns on [join $over {, }]. The table gives the worst\
+      over both capture edges and data transitions, in ns."
+  }
+  rst_table $file {5 9 6 6} {Link Clock Slow Fast} $spread_rows
+  close $file
+  file rename -force $document.partial $document
+  set verdict [expr {[llength $misses] + [llength $over] == 0 ? "PASS" : "FAIL"}]
+  puts "$verdict: capture table document $document: $pin_edges pin edges, [llength $misses] slack misses, [llength $over] spread misses"
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
 if {[catch {
   # views of the corner
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -111,13 +328,6 @@ if {[catch {
   }
 } message]} {
   fail "cannot load the design: $message"
-}
-
-# links, their clocks and pins
-set links {
-  adc_a adc_dco_a {adc_a_frame adc_a_data[*]}
-  adc_b adc_dco_b {adc_b_frame adc_b_data[*]}
-  pos   pos_clk   {pos_frame pos_data[*]}
 }
 
 # Worst slack of one data transition, and its delay from the pin
@@ -236,18 +446,6 @@ foreach name {slow fast} {
       fail "unreadable line in $path: $line"
     }
   }
-}
-
-proc rst_table {file widths header rows} {
-  set rule [join [lmap width $widths {string repeat = $width}] " "]
-  set format [join [lmap width $widths {format "%%-%ds" $width}] " "]
-  puts $file $rule
-  puts $file [string trimright [format $format {*}$header]]
-  puts $file $rule
-  foreach row $rows {
-    puts $file [string trimright [format $format {*}$row]]
-  }
-  puts $file "$rule\n"
 }
 
 set file [open $out_dir/capture_table.rst w]

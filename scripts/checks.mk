@@ -6,7 +6,7 @@ CHECK_CHAINS ?= build/flow/reports/ihp-sg13g2/yasp_chip/base/scan_chains.rpt
 CHECK_SIGNOFF_RUN ?= build/signoff/yasp_chip
 CHECK_TIMEOUT ?= 1800
 
-.PHONY: checks check-capture check-clocks check-utilization check-ir-em check-scan
+.PHONY: checks check-capture check-clocks check-utilization check-ir-em check-scan capture-table
 
 checks: check-capture check-clocks check-utilization check-ir-em check-scan
 
@@ -35,10 +35,28 @@ check-capture:
 	if [ -f $(CHECKS_DIR)/capture_table.rst ]; then echo "table in $(CHECKS_DIR)/capture_table.rst"; fi; \
 	exit $$failed
 
+# The capture table of the hand-over, written into the documents from both
+# corners of one layout. The document is written even when a lane misses,
+# and then says so, but the target fails.
+CAPTURE_DOCUMENT ?= doc/capture_table.rst
+
+capture-table:
+	@rm -f $(CHECKS_DIR)/capture_slow.tsv $(CHECKS_DIR)/capture_fast.tsv; \
+	$(CHECK_RUN); \
+	for corner in slow fast; do \
+	  check capture_$$corner env CORNER=$$corner $(CHECK_TCL) scripts/capture_table.tcl; \
+	done; \
+	check capture_document env CORNER=document DEF_FILE=$(CHECK_DEF) OUT_DIR=$(CHECKS_DIR) \
+	  TABLE_FILE=$(CAPTURE_DOCUMENT) tclsh scripts/capture_table.tcl; \
+	exit $$failed
+
+# The shift mode hands core_clk to the link and SPI flops too.
 check-clocks:
 	@$(CHECK_RUN); \
-	for corner in slow fast; do \
-	  check clocks_$$corner env CORNER=$$corner $(CHECK_TCL) scripts/clock_report.tcl; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    check clocks_$${mode}_$$corner env MODE=$$mode CORNER=$$corner $(CHECK_TCL) scripts/clock_report.tcl; \
+	  done; \
 	done; \
 	exit $$failed
 

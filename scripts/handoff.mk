@@ -1,8 +1,8 @@
 # Hand-off views of the routed chip for chip integration
 
 FLOW_HOME ?= /opt/orfs/flow
-HANDOFF_DIR := build/handoff
-HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_LAYOUT ?= build/flow/results/ihp-sg13g2/yasp_chip/base
 HANDOFF_TIMEOUT ?= 1800
 HANDOFF_CORNERS := slow typ fast
@@ -14,25 +14,28 @@ HANDOFF_ODB := $(HANDOFF_LAYOUT)/6_final.odb
 
 HANDOFF_GDS := $(HANDOFF_DIR)/yasp_chip.gds
 HANDOFF_LEF := $(HANDOFF_DIR)/yasp_chip.lef
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/yasp_chip_$(corner).lib)
+HANDOFF_LIBS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/yasp_chip_$(mode)_$(corner).lib))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/yasp_chip_$(corner).spef)
 HANDOFF_NETLISTS := $(HANDOFF_DIR)/yasp_chip.v $(HANDOFF_DIR)/yasp_chip_pg.v
 HANDOFF_SDCS := $(HANDOFF_DIR)/yasp_chip_func.sdc $(HANDOFF_DIR)/yasp_chip_shift.sdc
-HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS)
+HANDOFF_PADS := $(HANDOFF_DIR)/yasp_chip_pads.rst
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_PADS)
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/yasp_chip.manifest
 
-.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc handoff-manifest handoff-clean
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc handoff-pads handoff-manifest \
+  handoff-check handoff-clean
 
 # Each session loads the whole chip, so they run one after another.
-.NOTPARALLEL: handoff handoff-lib handoff-spef
+.NOTPARALLEL: handoff handoff-lib handoff-spef handoff-check
 
-handoff: handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc handoff-manifest
+handoff: handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc handoff-pads handoff-manifest
 handoff-gds: $(HANDOFF_GDS)
 handoff-lef: $(HANDOFF_LEF)
 handoff-lib: $(HANDOFF_LIBS)
 handoff-spef: $(HANDOFF_SPEFS)
 handoff-netlist: $(HANDOFF_NETLISTS)
 handoff-sdc: $(HANDOFF_SDCS)
+handoff-pads: $(HANDOFF_PADS)
 handoff-manifest: $(HANDOFF_MANIFEST)
 
 # One OpenROAD session with its log: $(1) names the log, $(2) gives the
@@ -67,17 +70,27 @@ $(HANDOFF_NETLISTS) &: $(HANDOFF_DEF) scripts/handoff_views.tcl
 
 # Each corner is written in a session of its own, with only its own
 # Liberty loaded. With several corners in one session the fast model can
-# carry the slow corner's clock-to-output and hide hold misses.
-$(HANDOFF_DIR)/yasp_chip_%.lib $(HANDOFF_DIR)/yasp_chip_%.spef: $(HANDOFF_DEF) flow/yasp_func.sdc scripts/handoff_views.tcl
-	$(call handoff_session,timing_$*,VIEW=timing CORNER=$* SDC_FILE=flow/yasp_func.sdc)
-	test -s $(HANDOFF_DIR)/yasp_chip_$*.lib
+# carry the slow corner's clock-to-output and hide hold misses. The shift
+# model has a session of its own too, on the SPEF of its corner.
+$(HANDOFF_DIR)/yasp_chip_func_%.lib $(HANDOFF_DIR)/yasp_chip_%.spef: $(HANDOFF_DEF) flow/yasp_func.sdc scripts/handoff_views.tcl
+	$(call handoff_session,func_$*,VIEW=timing MODE=func CORNER=$* SDC_FILE=flow/yasp_func.sdc)
+	test -s $(HANDOFF_DIR)/yasp_chip_func_$*.lib
 	test -s $(HANDOFF_DIR)/yasp_chip_$*.spef
+
+$(HANDOFF_DIR)/yasp_chip_shift_%.lib: $(HANDOFF_DIR)/yasp_chip_%.spef $(HANDOFF_DEF) flow/yasp_shift.sdc scripts/handoff_views.tcl
+	$(call handoff_session,shift_$*,VIEW=timing MODE=shift CORNER=$* SDC_FILE=flow/yasp_shift.sdc SPEF_FILE=$<)
+	test -s $@
 
 $(HANDOFF_DIR)/yasp_chip_func.sdc: flow/yasp_func.sdc
 	$(handoff_copy)
 
 $(HANDOFF_DIR)/yasp_chip_shift.sdc: flow/yasp_shift.sdc
 	$(handoff_copy)
+
+$(HANDOFF_PADS): $(HANDOFF_DEF) scripts/pad_order.py
+	mkdir -p $(@D)
+	python3 scripts/pad_order.py $(HANDOFF_DEF) $@.partial
+	mv $@.partial $@
 
 # The manifest can be checked with sha256sum -c, which skips its comment lines.
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_DEF)
@@ -91,6 +104,41 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_DEF)
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.partial
 	mv $@.partial $@
 	cat $@
+
+# Every view read back in the tool that consumes it, one reader at a time.
+# A reader passes only with exit 0 and a PASS line, so a view that cannot be
+# read, a crash or a time-out fails.
+HANDOFF_READBACK = env VIEW_DIR=$(HANDOFF_DIR) DEF_FILE=$(HANDOFF_DEF) FLOW_HOME=$(FLOW_HOME)
+
+handoff-check: $(HANDOFF_MANIFEST)
+	@mkdir -p $(HANDOFF_LOGS); failed=0; \
+	readback() { \
+	  name=$$1; log=$(HANDOFF_LOGS)/readback_$$1.log; shift; status=0; \
+	  timeout $(HANDOFF_TIMEOUT) "$$@" > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep -E '^(PASS|FAIL):' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$${verdict%%:*}" = PASS ]; then echo "$$verdict"; return; fi; \
+	  echo "$${verdict:-FAIL: readback $$name ended with exit $$status and no verdict}"; echo "see $$log"; failed=1; \
+	}; \
+	readback manifest sh -c 'cd $(HANDOFF_DIR) && sha256sum --check --strict yasp_chip.manifest \
+	  && echo "PASS: readback manifest: every view as listed"'; \
+	readback gds $${PYTHON_EXE:-python3} scripts/handoff_readback_gds.py $(HANDOFF_GDS) $(HANDOFF_DEF); \
+	readback lef $(HANDOFF_READBACK) READER=lef openroad -no_init -exit scripts/handoff_readback.tcl; \
+	readback netlist $(HANDOFF_READBACK) READER=netlist NETLIST=yasp_chip.v SUPPLIES=0 \
+	  openroad -no_init -exit scripts/handoff_readback.tcl; \
+	readback netlist_pg $(HANDOFF_READBACK) READER=netlist NETLIST=yasp_chip_pg.v SUPPLIES=1 \
+	  openroad -no_init -exit scripts/handoff_readback.tcl; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  readback timing_$$corner $(HANDOFF_READBACK) READER=timing CORNER=$$corner \
+	    sta -no_init -no_splash -threads 4 -exit scripts/handoff_readback.tcl; \
+	  for mode in func shift; do \
+	    readback model_$${mode}_$$corner $(HANDOFF_READBACK) READER=model MODE=$$mode CORNER=$$corner \
+	      sta -no_init -no_splash -exit scripts/handoff_readback.tcl; \
+	  done; \
+	done; \
+	readback pads $(HANDOFF_READBACK) READER=pads openroad -no_init -exit scripts/handoff_readback.tcl; \
+	readback pad_table sh -c 'diff doc/pad_table.rst $(HANDOFF_PADS) \
+	  && echo "PASS: readback pad_table: doc/pad_table.rst is the pad table of this layout"'; \
+	exit $$failed
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

@@ -54,7 +54,7 @@ if {$view eq "timing"} {
         sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
         sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
         sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
-      set library_name yasp_chip_slow_1p08V_125C
+      set library_corner slow_1p08V_125C
       set rc_factor 1.11
     }
     typ {
@@ -62,7 +62,7 @@ if {$view eq "timing"} {
         sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
         sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
         sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
-      set library_name yasp_chip_typ_1p20V_25C
+      set library_corner typ_1p20V_25C
       set rc_factor 1.00
     }
     fast {
@@ -71,17 +71,28 @@ if {$view eq "timing"} {
         sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
         sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
         sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
-      set library_name yasp_chip_fast_1p32V_m40C
+      set library_corner fast_1p32V_m40C
       set rc_factor 0.89
     }
     default {
       error "unknown corner '$corner', not slow, typ or fast"
     }
   }
+  set mode $::env(MODE)
+  if {$mode ni {func shift}} {
+    error "unknown mode '$mode', not func or shift"
+  }
+  set library_name yasp_chip_${mode}_$library_corner
   set sdc_file $::env(SDC_FILE)
   set rules $platform/IHP_rcx_patterns.rules
   foreach path [list {*}[lmap lib $libs {set lib $kit/$lib}] $sdc_file $rules] {
     require_input $path
+  }
+  # The shift model reuses the parasitics that the functional session
+  # extracted at the same corner.
+  if {$mode eq "shift"} {
+    set spef_file $::env(SPEF_FILE)
+    require_input $spef_file
   }
 } elseif {$view ni {lef netlist}} {
   error "unknown view '$view', not lef, netlist or timing"
@@ -95,6 +106,11 @@ if {$view eq "timing"} {
   suppress_message STA 1212
   foreach lib $libs {
     read_liberty $kit/$lib
+  }
+  set loaded [lsort [lmap library [get_libs *] {get_name $library}]]
+  puts "Liberty in this session: [join $loaded {, }]"
+  if {[llength $loaded] != [llength $libs]} {
+    error "[llength $loaded] Liberty libraries loaded, not the corner's [llength $libs]"
   }
 }
 read_def $def_file
@@ -142,25 +158,96 @@ if {$view eq "netlist"} {
   exit 0
 }
 
-# parasitics
-set routed 0
+# pad nets
+# The 43 nets from the bond pads to the pad cells are special nets with one
+# TopMetal2 strap each, and the extractor skips special nets. Each becomes a
+# signal net in this session, its strap a routed wire from the chip pin to
+# the pad cell's pin, so that the SPEF carries it. The bond pad leaves the
+# net because the netlists leave it out.
+set pad_nets 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
+  if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set boxes {}
+  foreach swire [$net getSWires] {
+    lappend boxes {*}[$swire getWires]
+  }
+  set bterms [$net getBTerms]
+  set pad ""
+  set bond ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "COVER"} {
+      set bond $iterm
+    } else {
+      set pad $iterm
+    }
+  }
+  if {[llength $boxes] != 1 || [llength $bterms] != 1 || $pad eq "" || $bond eq ""} {
+    error "special net [$net getName] is not one strap from a chip pin to a pad"
+  }
+  set box [lindex $boxes 0]
+  set layer [$box getTechLayer]
+  set half [expr {[$layer getWidth] / 2}]
+  if {[$box getDX] >= [$box getDY]} {
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ends [list [list [expr {[$box xMin] + $half}] $y] [list [expr {[$box xMax] - $half}] $y]]
+  } else {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ends [list [list $x [expr {[$box yMin] + $half}]] [list $x [expr {[$box yMax] - $half}]]]
+  }
+  set pin_box [$pad getBBox]
+  lassign [lindex $ends 1] x y
+  if {$x < [$pin_box xMin] || $x > [$pin_box xMax] || $y < [$pin_box yMin] || $y > [$pin_box yMax]} {
+    set ends [lreverse $ends]
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $bond disconnect
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint {*}[lindex $ends 0]
+  $encoder addBTerm [lindex $bterms 0]
+  $encoder addPoint {*}[lindex $ends 1]
+  $encoder addITerm $pad
+  $encoder end
+  incr pad_nets
+}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_pins
   }
 }
-if {!$routed} {
-  error "$def_file has no routed signal nets"
+if {$pad_nets != $signal_pins} {
+  error "$pad_nets pad nets for $signal_pins signal pins"
 }
-# The rules are nominal. They are scaled as the sign-off's RC corners are,
-# 11% up at the slow corner and 11% down at the fast one.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
-set spef_file $out_dir/yasp_chip_$corner.spef
-write_spef $spef_file.partial
-finish_view $spef_file.partial $spef_file "*SPEF"
+puts "pad nets made routed signal nets: $pad_nets"
+
+# parasitics
+if {$mode eq "func"} {
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} {
+    error "$def_file has no routed signal nets"
+  }
+  # The rules are nominal. They are scaled as the sign-off's RC corners are,
+  # 11% up at the slow corner and 11% down at the fast one.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
+  set spef_file $out_dir/yasp_chip_$corner.spef
+  write_spef $spef_file.partial
+  finish_view $spef_file.partial $spef_file "*SPEF"
+}
 read_spef $spef_file
 
 # constraints
@@ -170,14 +257,14 @@ set ::clock_tree_built 1
 set file [open $sdc_file r]
 set lines [split [read $file] "\n"]
 close $file
-set model_sdc $work_dir/yasp_chip_func_$corner.sdc
+set model_sdc $work_dir/yasp_chip_${mode}_$corner.sdc
 set file [open $model_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
 close $file
 read_sdc $model_sdc
 
 # timing model
-set lib_file $out_dir/yasp_chip_$corner.lib
+set lib_file $out_dir/yasp_chip_${mode}_$corner.lib
 write_timing_model -library_name $library_name -cell_name yasp_chip $lib_file.partial
 finish_view $lib_file.partial $lib_file "library ($library_name)"
 report_worst_slack -max -digits 3

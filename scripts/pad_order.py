@@ -38,6 +38,7 @@ def main():
     units = int(units.group(1))
     die = [int(value) for value in die.groups()]
     width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
 
     # pad cells and their placement
     pads = {}
@@ -59,15 +60,12 @@ def main():
 
     rows = []
     for name, (master, x, y) in pads.items():
-        # a pad is 80 um along its edge and 180 um deep
-        if x < 180.5:
-            edge, centre = "West", y + 40.0
-        elif x > width - 180.5:
-            edge, centre = "East", y + 40.0
-        elif y < 180.5:
-            edge, centre = "South", x + 40.0
-        else:
-            edge, centre = "North", x + 40.0
+        # A pad is 80 um along its edge. Its origin lies 140 um in from its
+        # own edge on the west and south, and 320 um (its depth beyond that)
+        # on the east and north, so the nearest edge is taken.
+        distances = {"West": x, "East": width - x, "South": y, "North": height - y}
+        edge = min(distances, key=distances.get)
+        centre = (y if edge in ("West", "East") else x) + 40.0
         supply = name[len("u_pad_"):].rsplit("_", 1)[0]
         if master in ("sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"):
             if supply not in SUPPLIES:
