@@ -77,7 +77,7 @@ routing slot between pairs    rest of the core side   477.72 um
 east channel                  bank to east core edge  40.16 um
 position SRAMs                ``u_set0_pos`` R0 over   2 x 191.34 um
                               ``u_set1_pos`` MX,
-                              150 um west of the bank
+                              300 um west of the bank
 short channel                 between their pin edges 80.82 um
 ============================= ======================= ==============
 
@@ -101,10 +101,13 @@ soft ones may take buffers from repair.
 
 The position SRAMs block the lower four metals across the middle of the
 routing slot, so the wires between the slot and the logic south and north
-of it pass through the gap between them and the bank. That gap is 150 um
-wide, and at both of its ends, where it opens into the slot, a partial
-blockage holds the cells to 40 % density. With a gap of 100 um and no
-partial blockages, global routing overflowed at these ends (layout run 07).
+of it pass through the gap between them and the bank. The sums of both lane
+channels take the same way to the solver's read multiplexer, which the
+placer puts at the west end of the slot. The gap is 300 um wide, and at
+both of its ends a partial blockage holds the cells to 40 % density. With a
+gap of 100 um and no partial blockages, global routing overflowed at these
+ends (layout run 07), at 150 um by about 300 tracks and at 300 um by 20
+(layout run 12).
 The short channel between the position SRAMs is 80 um, since their pin
 wires leave it at its ends.
 
@@ -113,6 +116,38 @@ channel, the bank's alignment, the halos, the manufacturing grid, the slot
 height and the density left for the cells, and stops the flow on any
 violation. For the two-lane netlist they need a density of 0.44 in the area outside
 SRAMs and keep-outs, against a placement density of 0.60.
+
+Fit lanes
+---------
+
+Each order's fit lanes are placed in the lane channel of its own SRAM pair,
+lane 0 (first order) in the upper channel and lane 1 (third order) in the
+lower one, so that the 64-bit read words of a pair never leave its
+channel. ``flow/lane_regions.tcl`` makes a region for each order before
+global placement. Its members are the lanes' own cells and all the logic
+that feeds only that order's lanes, found by walking back from the lanes'
+registers to the next registers (about 4,300 cells and 77,000 um2 per
+order). The region spans the channel from 25 um inside its west end to the
+bank's east edge and stays 50 um clear of both pin edges, which leaves a
+strip along each SRAM for its read and write registers and the hold buffers
+of its inputs. About 150 cells feed both orders, such as the decoding of
+the channel select, and stay free.
+
+The regions are removed after global placement
+(``flow/lane_regions_remove.tcl``), because legalisation pushes every cell
+that is not a member out of a region, and the buffers that repair adds
+later are members of none. The lanes then stay where global placement put
+them, give or take the legalisation. Without the regions the placer left
+half of each lane in the routing slot and the 64-bit words wrapped round
+the west end of the SRAMs, where global routing overflowed (layout run 12).
+
+The phase generator and its cosine and sine registers are not held. The
+placer puts the phase generator in the slot, between the two channels, and
+its cosine and sine registers in the slot's east half (x 1,840 to 2,000 um
+in layout run 12), from where each 16-bit word crosses one SRAM on the top
+metals to its lane.
+A region for the solver's read multiplexer, in the slot or in the gap, made
+global routing worse (layout run 12), so it is left to the placer.
 
 Power grid
 ----------

@@ -85,7 +85,13 @@ set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set lane_channel 300.0
 set east_channel 40.0
 set narrow_channel 80.0
-set narrow_gap 150.0
+
+# The gap between the position memories and the bank carries the lane sums
+# from both channel mouths to the solver's read multiplexer, and every wire
+# between the slot and the logic north and south of it. At 150 um global
+# routing overflowed at both of its ends by about 300 tracks, at 250 um by
+# 24 and at 300 um by 20 (layout run 12).
+set narrow_gap 300.0
 set pair_height [expr {2 * $wide_height + $lane_channel}]
 set slot [expr {$core_side - 2 * $pair_height}]
 puts [format "Bank: pairs of %.2f um, slot %.2f um in a core of %.2f um" $pair_height $slot $core_side]

@@ -30,17 +30,24 @@ if {$count == 0} {
 set target [expr {$sum / $count - $sram_lead}]
 puts [format "SRAM clocks: register latency %.3f ns over %d pins, target %.3f ns" [expr {$sum / $count}] $count $target]
 
-# The net at the top of a run of clock buffers above a net: the clock pad or
-# mux output for the register tree, a clock gate's output for a gated branch.
+# The net at the top of a run of clock buffers and inverters above a net:
+# the clock pad or mux output for the register tree, a clock gate's output
+# for a gated branch. The tree builder sometimes drives a level with a pair
+# of inverters, so they are followed too, and a net below an odd number of
+# them has no root.
 proc clock_tree_root {net} {
+  set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return [$net getName]
+      return [expr {$inversions % 2 ? "" : [$net getName]}]
     }
     set inst [$driver getInst]
-    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      return [$net getName]
+    set master_name [[$inst getMaster] getName]
+    if {[string match sg13g2_inv* $master_name]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf* $master_name]} {
+      return [expr {$inversions % 2 ? "" : [$net getName]}]
     }
     set input "NULL"
     foreach iterm [$inst getITerms] {
