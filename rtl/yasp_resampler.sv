@@ -210,9 +210,11 @@ module yasp_resampler (
 
   logic               issue;
   logic               issue_drop;
-  // Delay lines are numbered from zero: entry k holds stage k + 1.
-  logic               valid_q [DEPTH];
-  logic               drop_q [DEPTH];
+  // Delay lines are numbered from zero: entry k holds stage k + 1. The
+  // one-bit lines are packed vectors, since the RTL reader and synthesis
+  // number the bits of a one-bit unpacked array from opposite ends.
+  logic [DEPTH-1:0]   valid_q;
+  logic [DEPTH-1:0]   drop_q;
   logic [2:0]         channel_tag_q [DEPTH];
   logic [11:0]        fraction_q [8];
 
@@ -221,18 +223,16 @@ module yasp_resampler (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_q <= '0;
+      drop_q <= '0;
       for (int i = 0; i < DEPTH; i++) begin
-        valid_q[i] <= 1'b0;
-        drop_q[i] <= 1'b0;
         channel_tag_q[i] <= 3'd0;
       end
     end else begin
-      valid_q[0] <= issue;
-      drop_q[0] <= issue_drop;
+      valid_q <= {valid_q[DEPTH-2:0], issue};
+      drop_q <= {drop_q[DEPTH-2:0], issue_drop};
       channel_tag_q[0] <= channel_q;
       for (int i = 1; i < DEPTH; i++) begin
-        valid_q[i] <= valid_q[i-1];
-        drop_q[i] <= drop_q[i-1];
         channel_tag_q[i] <= channel_tag_q[i-1];
       end
     end
