@@ -156,7 +156,3 @@ scheme = "other"
 from = ["u_core.u_reset_sync_core.sync_q"]
 reason = "the synchronized core reset also resets the SPI logic, which needs no release of its own because SCK is idle for 100 ns after rst_n rises"
 
-# pipeline line of the resampler
-[[retimed]]
-registers = ["u_core.u_resampler.*"]
-reason = "the resampler's valid and drop lines are unpacked arrays indexed from 1, which synthesis numbers from 1 and the RTL reader from 0, so their registers pair up one stage apart; the equivalence checker proves the synthesized netlist equal to the RTL"
