@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``df8d423``, the last commit that changed
+The RTL was frozen at commit ``df8d423``, the last commit that changed
 ``rtl/`` (tree ``2e7f0d7d05bd``). The whole sign-off runs of the routed
 chip and the checks of our own scripts called for no RTL change: every
 miss that they found was in the layout, its scripts or the testbench.
@@ -35,3 +35,28 @@ An RTL change now needs a reason from a report, a review finding or a
 failing test, named in its commit message and in a run record here.
 Changes to the testbench, the constraints and the layout scripts go on as
 before.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============ ============================================================ ============================================
+Commit       Change                                                       Reason
+============ ============================================================ ============================================
+``2d24b4e``  the resampler's delay lines (valid, drop, tag, fraction,     finding D3 of ``doc/design_review.rst``:
+             coefficient, rounded tap) numbered from zero                 the ``[[retimed]]`` exception over the
+                                                                          whole resampler rested only on
+                                                                          numbering
+``97ce809``  the one-bit valid and drop lines as packed vectors           sign-off ``rtl`` on the layout of
+                                                                          ``2d24b4e`` (run ``l12``): 156 registers
+                                                                          differed, because the RTL reader and
+                                                                          synthesis number a one-bit unpacked
+                                                                          array from opposite ends
+============ ============================================================ ============================================
+
+Neither changes the function. On ``97ce809`` the bench and coverage pass,
+the synthesized netlist is equivalent to the RTL (sign-off run ``fn11``),
+and the ``rtl`` check of the routed layout passes without the
+``[[retimed]]`` entry, which was taken out of ``signoff/yasp_chip.toml``
+(run ``l13``; 449 of 33,517 points by 20,000 random cycles, the rest
+proved). Mutants ran on the bench of this RTL in run ``tb_mut``. The
+freeze now stands at ``97ce809``, and the outline is unchanged.
