@@ -68,16 +68,19 @@ layout-inputs:
 layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # With -o, make also ignores a newer netlist or SDC further down, so the
-# database built from them is removed along with the copy.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) | layout-inputs
+# database built from them is removed along with a copy whose content
+# changed. A newer file with the same content, as in a fresh checkout, only
+# touches the copy.
+define layout_copy
 	mkdir -p $(@D)
-	rm -f $(LAYOUT_RESULTS)/1_synth.odb
-	cp $< $@
+	if cmp -s $< $@; then touch $@; else rm -f $(LAYOUT_RESULTS)/1_synth.odb; cp $< $@; fi
+endef
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) | layout-inputs
+	$(layout_copy)
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) | layout-inputs
-	mkdir -p $(@D)
-	rm -f $(LAYOUT_RESULTS)/1_synth.odb
-	cp $< $@
+	$(layout_copy)
 
 layout-floorplan: layout-netlist
 	$(LAYOUT_MAKE) floorplan
