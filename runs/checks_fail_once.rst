@@ -142,6 +142,29 @@ Fast rows with the hold slack of ``pos_data[2]`` on the falling edge set to
 Through make, with a DEF that does not exist, both corners and the table
 failed, and the target exited with 2.
 
+Fit lanes in their channels
+---------------------------
+
+``scripts/check_floorplan.tcl`` (``make layout-check``, in CI) now also
+holds each fit lane's registers to the lane channel of its order. On the
+placed DEF of the layout trial before the lane regions (netlist of
+``2d24b4e``, floorplan of run 10, ``runs/layout_12_lanes_and_gap.rst``) it
+failed::
+
+    FAIL: 376 of 696 registers of fit lane 0 lie outside the upper lane channel
+    FAIL: 681 of 696 registers of fit lane 1 lie outside the lower lane channel
+    check_floorplan: 2 violations
+
+On the placed DEF of commit ``ecf2c5d`` it passed with all 696 registers
+of each lane in its channel.
+
+Congestion map
+--------------
+
+``scripts/congestion_map.py`` stopped on a congestion report whose entry
+it could not parse (``congestion_map: /tmp/bad.rpt could not be read``,
+exit 1).
+
 Not checked
 -----------
 

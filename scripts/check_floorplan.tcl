@@ -196,6 +196,46 @@ foreach inst [list $pos_set0 $pos_set1] {
   }
 }
 
+# Each fit lane's registers lie in the lane channel of its order's pair,
+# lanes of the first order in the upper channel and of the third order in
+# the lower one.
+set halo_lanes [expr {int(10 * $dbu)}]
+set lanes [dict create]
+foreach inst $cells {
+  if {[regexp {^u_core\.u_fit\.g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]
+      && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    dict lappend lanes $lane $inst
+  }
+}
+if {[dict size $lanes] != 2 && [dict size $lanes] != 4} {
+  violation "found registers of [dict size $lanes] fit lanes, not 2 or 4"
+} else {
+  set per_order [expr {[dict size $lanes] / 2}]
+  dict for {lane registers} $lanes {
+    if {$lane / $per_order == 0} {
+      set low [[$upper_set1 getBBox] yMax]
+      set high [[$upper_set0 getBBox] yMin]
+      set channel upper
+    } else {
+      set low [[$lower_set1 getBBox] yMax]
+      set high [[$lower_set0 getBBox] yMin]
+      set channel lower
+    }
+    set outside 0
+    foreach inst $registers {
+      set box [$inst getBBox]
+      if {[$box yMin] < $low || [$box yMax] > $high || [$box xMin] < $bank_left - $halo_lanes || [$box xMax] > [[$upper_set0 getBBox] xMax]} {
+        incr outside
+      }
+    }
+    if {$outside > 0} {
+      violation "$outside of [llength $registers] registers of fit lane $lane lie outside the $channel lane channel"
+    } else {
+      pass "fit lane $lane: [llength $registers] registers in the $channel lane channel"
+    }
+  }
+}
+
 # every Metal4 supply bar of every SRAM has a via up to the Metal5 straps
 set strap_vias [dict create]
 foreach net [$block getNets] {
