@@ -155,7 +155,7 @@ failed::
     FAIL: 681 of 696 registers of fit lane 1 lie outside the lower lane channel
     check_floorplan: 2 violations
 
-On the placed DEF of commit ``ecf2c5d`` it passed with all 696 registers
+On the placed DEF of commit ``6545758`` it passed with all 696 registers
 of each lane in its channel.
 
 Congestion map
