@@ -51,8 +51,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/lane_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/lane_regions_remove.tcl
 
-# repair: hold into the SRAM inputs needs the margin
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired to 0.15 ns. The sign-off's extraction reads about 50 ps
+# less hold slack than the repair's estimated wires, and a margin of 0.1 ns
+# left 46 ps at the fast corner, on a path into an SRAM input that the
+# repair never touched. At 0.15 ns the worst hold slack at sign-off is
+# 91 ps, for about 2,200 more delay cells and 0.19 ns of setup slack.
+export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 
 # Setup is repaired to 0.3 ns beyond the period. On the estimated wires of
