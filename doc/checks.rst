@@ -73,7 +73,11 @@ before extracting.
 
 Each session writes its rows to ``build/checks/capture_CORNER.tsv`` and then
 ``build/checks/capture_table.rst`` from the corners that were run on the
-same DEF.
+same DEF. ``make capture-table`` runs both corners and writes the hand-over's
+table as ``doc/capture_table.rst``, with the commit and the digest of the
+DEF it came from. It refuses a missing corner, rows from another DEF and a
+row that does not parse, and its sentence on the acceptance rule is
+computed from the rows.
 
 Core clock
 ----------

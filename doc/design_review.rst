@@ -167,3 +167,66 @@ Second review
      - The SPI decoder is armed only after ``spi_cs_n`` has been seen high
        with the reset released.
      - bench run ``spi``
+
+Findings from the first full sign-off
+-------------------------------------
+
+The whole sign-off runs 03 to 05 and the project's own checks of the first
+routed chip left these findings, each shown by a report or a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Global routing overflows by about 300 tracks near the lower
+       third-order SRAM (460 on the netlist of ``2d24b4e``), at the ends
+       of the gap between the position SRAMs and the bank, which every
+       lane sum and every wire between the slot and the logic north and
+       south of it must pass. Detailed routing clears it, but a congested
+       corner hides timing and antenna risks.
+     - medium
+     - Lanes held in their channels during global placement, gap widened
+       from 150 to 300 um. 20 tracks remain at the slot's west corners,
+       listed open.
+     - layout run 12 (``runs/layout_12_lanes_and_gap.rst``)
+   * - D2
+     - The floorplan document places each order's fit lanes in its own
+       lane channel, but the placer left half of each lane in the routing
+       slot, and the read words wrapped round the SRAMs' west ends.
+     - medium
+     - Lane regions during global placement (``flow/lane_regions.tcl``);
+       the document describes the placement as it is.
+     - layout run 12; ``make layout-check`` in CI holds each lane's
+       registers to its channel
+   * - D3
+     - The equivalence exception ``[[retimed]]`` covers every register of
+       the resampler only because synthesis and the RTL reader number an
+       unpacked array from different ends, so a real mismatch there would
+       pass unseen.
+     - medium
+     - Delay lines numbered from zero, one-bit lines packed
+       (``2d24b4e``, ``97ce809``); the exception is removed.
+     - sign-off ``rtl`` (run ``l13`` and the whole run of the release)
+   * - D4
+     - The sign-off prints ``clock_skew_ns`` = 0.936 ns against our
+       0.495 ns, and our report leaves out the 1,210 sinks that
+       ``core_clk`` reaches only in the shift mode.
+     - low
+     - The make-up of the figure is traced in ``doc/checks.rst``; the
+       report runs both modes (shift mode 0.570 ns at the slow corner on
+       the layout of run 05).
+     - ``make check-clocks``
+   * - D5
+     - Hold at the fast corner has 52 ps in hand, and Activ and GatPoly
+       stand less than a point above their density minimums, so a small
+       ECO could break either.
+     - medium
+     - Hold repaired with a larger margin and Activ and GatPoly filler
+       drawn in the core where the rules allow, see the release record.
+     - whole sign-off run of the release (``runs/release_1_0.rst``)
