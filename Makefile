@@ -17,8 +17,9 @@ place: layout-place
 route: layout-route
 gds: layout-gds
 
+# SIGNOFF_ARGS passes options such as --record or --release to the sign-off.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/yasp_chip
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/yasp_chip
 	$(MAKE) --no-print-directory checks check-xprop
 
 # CI: the sources, the lane check, the flow through global placement, the placed netlist against the RTL and the
