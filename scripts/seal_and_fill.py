@@ -40,8 +40,13 @@ SLIT = 24
 ACTIV = 1
 GATPOLY = 5
 CONT = 6
+NSD = 7
 PSD = 14
+SALBLOCK = 28
 NWELL = 31
+NBULAY = 32
+PWELL = 46
+BLOCK = 21
 TRANS = 26
 EDGESEAL = 39
 NO_METAL_FILL = 160
@@ -101,20 +106,33 @@ inside = pya.Region(top.begin_shapes_rec(layer(EDGESEAL))).holes()
 inside.merge()
 blocked = pya.Region()
 pads = pya.Region()
-occupied = pya.Region()
+rows = pya.Region()
+kept_clear = pya.Region()
+device_cells = {}
 for instance in top.each_inst():
     name = instance.cell.name
     box = instance.bbox()
-    occupied.insert(box)
     ring = name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "bondpad"))
-    if ring or name.startswith("RM_IHPSG13"):
+    macro = name.startswith("RM_IHPSG13")
+    if ring or macro:
         blocked.insert(box)
     if ring:
         pads.insert(box)
+    index = instance.cell_index
+    if index not in device_cells:
+        device_cells[index] = any(not instance.cell.begin_shapes_rec(layer(number)).at_end()
+                                  for number in (ACTIV, GATPOLY, NWELL))
+    if not device_cells[index]:
+        continue
+    if ring or macro or name.startswith("sg13g2_Filler"):
+        kept_clear.insert(box)
+    else:
+        rows.insert(box)
 blocked.merge()
 pads.merge()
-occupied.merge()
-occupied.size(um(1.5))
+rows.merge()
+kept_clear.merge()
+kept_clear.size(um(1.5))
 
 
 holder = layout.create_cell("fill_holder")
@@ -134,18 +152,30 @@ top_fills = {}
 for name, number in TOP_METALS:
     top_fills[name] = fill_cell(f"{name}_fill", [(number, (0.0, 0.0, 5.0, 10.0))])
 
-# One device fill cell holds an Activ square and a GatPoly bar 1.1 um above
-# it, spaced so that neighbouring cells keep 1.6 um between Activ squares
-# and 1.1 um between bars and squares. Device fill stays off every cell.
-device_fill = fill_cell("device_fill", [(ACTIV, (0.0, 0.0, 3.4, 3.4)), (GATPOLY, (-0.25, 4.5, 3.65, 7.5))])
-device_box = pya.Box(um(-0.8), um(-0.55), um(4.2), um(8.05))
+# Activ and GatPoly fill is a stack of a GatPoly square over an Activ square
+# 0.2 um inside it (GFil.j asks 0.18), which gives both layers from the same
+# ground. The kit's LVS deck takes no transistor from GatPoly filler. Smaller
+# stacks, and then Activ squares alone, take what the larger ones leave.
+STACKS = [(4.8, 4.8), (4.8, 2.4), (2.4, 4.8), (4.8, 1.4), (1.4, 4.8)]
+ACTIV_SQUARES = [(4.6, 4.6), (4.6, 2.0), (2.0, 4.6), (4.6, 1.0), (1.0, 4.6)]
+POLY_SPACE = 0.8
+ACTIV_SPACE = 0.42
+ENCLOSURE = 0.2
+stack_cells = []
+for width, height in STACKS:
+    cell = fill_cell(f"stack_{width}x{height}", [(GATPOLY, (0.0, 0.0, width, height)),
+                                                  (ACTIV, (ENCLOSURE, ENCLOSURE, width - ENCLOSURE, height - ENCLOSURE))])
+    stack_cells.append((cell, width, height))
+activ_cells = []
+for width, height in ACTIV_SQUARES:
+    activ_cells.append((fill_cell(f"activ_{width}x{height}", [(ACTIV, (0.0, 0.0, width, height))]), width, height))
 
-# The strips that these leave, 1.1 um away from them, take GatPoly bars
-# and then small Activ squares, each with its own spacing inside its cell.
-poly_fill = fill_cell("poly_fill", [(GATPOLY, (0.0, 0.0, 3.9, 1.4))])
-poly_box = pya.Box(um(-0.55), um(-0.55), um(4.45), um(1.95))
-activ_fill = fill_cell("activ_fill", [(ACTIV, (0.0, 0.0, 2.0, 2.0))])
-activ_box = pya.Box(um(-0.8), um(-0.8), um(2.8), um(2.8))
+# distances from drawn layers, GFil.d to GFil.f and AFil.c to AFil.i
+POLY_KEEP_OUT = [((ACTIV, 0), 1.1), ((GATPOLY, 0), 1.1), ((CONT, 0), 1.1), ((PSD, 0), 1.1), ((NSD, BLOCK), 1.1),
+                 ((SALBLOCK, 0), 1.1), ((NWELL, 0), 1.1), ((NBULAY, 0), 1.1), ((TRANS, 0), 1.1), ((PWELL, BLOCK), 1.5),
+                 ((GATPOLY, NO_FILL), 0.0), ((ACTIV, NO_FILL), 0.0)]
+ACTIV_KEEP_OUT = [((ACTIV, 0), 0.42), ((GATPOLY, 0), 1.1), ((CONT, 0), 1.1), ((NWELL, 0), 1.0), ((NBULAY, 0), 1.0),
+                  ((TRANS, 0), 1.0), ((PWELL, BLOCK), 1.5), ((ACTIV, NO_FILL), 0.0)]
 
 
 def region_of(numbers, window):
@@ -161,11 +191,31 @@ def grown(region, distance):
     return region.sized(um(distance), um(distance), 2)
 
 
+def clearance(rules, near):
+    """Drawn shapes of every cell near the ground, grown by their distances."""
+    found = pya.Region()
+    for (number, datatype), distance in rules:
+        shapes = pya.Region(pya.RecursiveShapeIterator(layout, top, layer(number, datatype), near, False))
+        found += grown(shapes, distance) if distance else shapes
+    return found
+
+
 def fill(region, cell, box, pitch_x, pitch_y, margin):
     remaining = pya.Region()
     holder.fill_region(region, cell.cell_index(), box, pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)),
                     pya.Point(0, 0), None, pya.Vector(um(margin), um(margin)), remaining)
     return remaining
+
+
+def packed(region, cell, width, height, space):
+    """Fills the region with the cell at the given space, with the lattice
+    set for each polygon, and returns the ground that is left."""
+    parts = pya.Region()
+    untouched = pya.Region()
+    holder.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
+                       pya.Vector(um(width + space), 0), pya.Vector(0, um(height + space)),
+                       None, parts, pya.Vector(um(space), um(space)), untouched)
+    return parts + untouched
 
 
 def opened(region, size):
@@ -228,6 +278,7 @@ for x in range(die.left, die.right, step):
         tile = pya.Box(x, y, min(x + step, die.right), min(y + step, die.bottom + die.height()))
         window = tile.enlarged(margin, margin)
         inner = tile.enlarged(-um(FILL_GAP / 2), -um(FILL_GAP / 2))
+        device_inner = tile.enlarged(-um(POLY_SPACE / 2), -um(POLY_SPACE / 2))
         free = (inside & pya.Region(tile)) - blocked
         metal_free = (inside & pya.Region(inner)) - blocked
         upper_free = (inside & pya.Region(inner)) - pads
@@ -254,23 +305,35 @@ for x in range(die.left, die.right, step):
             fill(space, top_fills[name], pya.Box(0, 0, um(8.05), um(13.05)), 8.05, 13.05, 0.0)
             timed(name, begin)
 
-        # Activ and GatPoly only where no cell stands. The cells' outlines,
-        # grown by 1.5 um, keep the fill clear of their wells and devices, and
-        # the seal ring's own devices are kept at the kit's distance.
+        # Activ and GatPoly go wherever no cell stands, in the core's channels,
+        # halos and row ends and in the band round it. The rows take none,
+        # because the taps along every rail carry contacts that fill must clear
+        # by 1.1 um, and the p-wells between the n-wells are only 3.5 um wide.
+        # The pads, their fillers and the SRAMs keep 1.5 um round their outlines.
         begin = time.time()
-        device_space = free - occupied
+        device_space = (inside & pya.Region(device_inner)) - blocked - kept_clear - rows
         if device_space.is_empty():
             continue
-        own = pya.Region()
-        for number, datatype in [(ACTIV, 0), (GATPOLY, 0), (CONT, 0), (PSD, 0), (NWELL, 0)]:
-            own += pya.Region(top.shapes(layer(number, datatype))) & pya.Region(window)
-        left = fill(device_space - grown(own, 1.1), device_fill, device_box, 5.0, 8.6, 1.1)
-        left = fill(left, poly_fill, poly_box, 5.0, 2.5, 1.1)
-        fill(left, activ_fill, activ_box, 3.6, 3.6, 0.0)
+        near = device_space.sized(um(1.6))
+        poly_space = device_space - clearance(POLY_KEEP_OUT, near)
+        activ_space = device_space - clearance(ACTIV_KEEP_OUT, near)
+        left = poly_space
+        for cell, width, height in stack_cells:
+            left = packed(left, cell, width, height, POLY_SPACE)
+        stacked = (poly_space - left).sized(um(ACTIV_SPACE))
+        left = activ_space - stacked
+        for cell, width, height in activ_cells:
+            left = packed(left, cell, width, height, ACTIV_SPACE)
         timed("device", begin)
 
+grid = um(GRID)
+off_lattice = sum(1 for instance in holder.each_inst() if instance.trans.disp.x % grid or instance.trans.disp.y % grid)
+if off_lattice:
+    raise RuntimeError(f"{off_lattice} fill instances are placed off the 5 nm grid")
+
 # plain shapes in the top cell, and no cell of the fill left over
-cells = [holder, seal, device_fill, poly_fill, activ_fill] + list(metal_squares.values()) + list(top_fills.values())
+cells = [holder, seal] + [cell for cell, _, _ in stack_cells + activ_cells] + \
+    list(metal_squares.values()) + list(top_fills.values())
 indexes = [cell.cell_index() for cell in cells]
 holder.flatten(True)
 top.copy_shapes(holder)
