@@ -31,25 +31,6 @@ North  11        1401         pad supply         ``u_pad_iovdd_north``
 North  12        1633         core ground        ``u_pad_vss_north``
 North  13        1864         core supply        ``u_pad_vdd_north``
 North  14        2096         pad ground         ``u_pad_iovss_north``
-North  15        2291         ``irq``            ``u_pad_irq``
-North  16        2291         ``scan_en``        ``u_pad_scan_en``
-North  17        2291         ``scan_in[0]``     ``u_pad_scan_in_0``
-North  18        2291         ``scan_in[1]``     ``u_pad_scan_in_1``
-North  19        2291         ``scan_in[2]``     ``u_pad_scan_in_2``
-North  20        2291         ``scan_in[3]``     ``u_pad_scan_in_3``
-North  21        2291         ``scan_out[0]``    ``u_pad_scan_out_0``
-North  22        2291         ``scan_out[1]``    ``u_pad_scan_out_1``
-North  23        2291         ``scan_out[2]``    ``u_pad_scan_out_2``
-North  24        2291         ``scan_out[3]``    ``u_pad_scan_out_3``
-North  25        2291         ``spi_cs_n``       ``u_pad_spi_cs_n``
-North  26        2291         ``spi_miso``       ``u_pad_spi_miso``
-North  27        2291         ``spi_mosi``       ``u_pad_spi_mosi``
-North  28        2291         ``spi_sck``        ``u_pad_spi_sck``
-North  29        2291         ``test_mode``      ``u_pad_test_mode``
-North  30        2291         core ground        ``u_pad_vss_east``
-North  31        2291         core supply        ``u_pad_vdd_east``
-North  32        2291         pad ground         ``u_pad_iovss_east``
-North  33        2291         pad supply         ``u_pad_iovdd_east``
 South  1         416          pad supply         ``u_pad_iovdd_south``
 South  2         562          ``pos_frame``      ``u_pad_pos_frame``
 South  3         642          ``pos_data[0]``    ``u_pad_pos_data_0``
@@ -62,4 +43,23 @@ South  9         1246         ``core_clk``       ``u_pad_core_clk``
 South  10        1478         core ground        ``u_pad_vss_south``
 South  11        1768         core supply        ``u_pad_vdd_south``
 South  12        2057         pad ground         ``u_pad_iovss_south``
+East   1         416          core ground        ``u_pad_vss_east``
+East   2         571          pad supply         ``u_pad_iovdd_east``
+East   3         725          ``scan_in[0]``     ``u_pad_scan_in_0``
+East   4         805          ``scan_out[0]``    ``u_pad_scan_out_0``
+East   5         885          ``scan_in[1]``     ``u_pad_scan_in_1``
+East   6         965          ``scan_out[1]``    ``u_pad_scan_out_1``
+East   7         1045         ``scan_en``        ``u_pad_scan_en``
+East   8         1125         ``test_mode``      ``u_pad_test_mode``
+East   9         1205         ``spi_cs_n``       ``u_pad_spi_cs_n``
+East   10        1285         ``spi_sck``        ``u_pad_spi_sck``
+East   11        1365         ``spi_mosi``       ``u_pad_spi_mosi``
+East   12        1445         ``spi_miso``       ``u_pad_spi_miso``
+East   13        1525         ``irq``            ``u_pad_irq``
+East   14        1605         ``scan_in[2]``     ``u_pad_scan_in_2``
+East   15        1685         ``scan_out[2]``    ``u_pad_scan_out_2``
+East   16        1765         ``scan_in[3]``     ``u_pad_scan_in_3``
+East   17        1845         ``scan_out[3]``    ``u_pad_scan_out_3``
+East   18        1999         pad ground         ``u_pad_iovss_east``
+East   19        2154         core supply        ``u_pad_vdd_east``
 =====  ========  ===========  =================  ======================
