@@ -192,8 +192,8 @@ routed chip left these findings, each shown by a report or a layout.
        corner hides timing and antenna risks.
      - medium
      - Lanes held in their channels during global placement, gap widened
-       from 150 to 300 um. 20 tracks remain at the slot's west corners,
-       listed open.
+       from 150 to 300 um. 22 tracks remain at the slot's west corners
+       in release 1.0, listed open.
      - layout run 12 (``runs/layout_12_lanes_and_gap.rst``)
    * - D2
      - The floorplan document places each order's fit lanes in its own
@@ -212,21 +212,22 @@ routed chip left these findings, each shown by a report or a layout.
      - medium
      - Delay lines numbered from zero, one-bit lines packed
        (``2d24b4e``, ``97ce809``); the exception is removed.
-     - sign-off ``rtl`` (run ``l13`` and the whole run of the release)
+     - sign-off ``rtl`` (run ``l13`` and release 1.0)
    * - D4
      - The sign-off prints ``clock_skew_ns`` = 0.936 ns against our
        0.495 ns, and our report leaves out the 1,210 sinks that
        ``core_clk`` reaches only in the shift mode.
      - low
      - The make-up of the figure is traced in ``doc/checks.rst``; the
-       report runs both modes (shift mode 0.570 ns at the slow corner on
-       the layout of run 05).
+       report runs both modes. In release 1.0 the shift mode reads
+       0.688 ns at the slow corner, listed open.
      - ``make check-clocks``
    * - D5
      - Hold at the fast corner has 52 ps in hand, and Activ and GatPoly
        stand less than a point above their density minimums, so a small
        ECO could break either.
      - medium
-     - Hold repaired with a larger margin and Activ and GatPoly filler
-       drawn in the core where the rules allow, see the release record.
-     - whole sign-off run of the release (``runs/release_1_0.rst``)
+     - Hold repaired to 0.15 ns (worst 91 ps at sign-off), and Activ and
+       GatPoly filler drawn wherever the kit's distances allow (43.3 % and
+       24.8 %).
+     - whole sign-off run of release 1.0 (``runs/release_1_0.rst``)

@@ -415,15 +415,15 @@ Resets
 Every reset is asserted asynchronously and released synchronously in each
 clock domain, through a two-stage synchronizer.
 
-============== ==================================================== =========================
-Reset          What it clears                                       Minimum length
-============== ==================================================== =========================
-``rst_n``      every register of the chip, all FIFOs and histories  100 ns low
-LINK_RST_A     link A receiver, its FIFO (both sides), ADC A history 200 ns (one SPI access is
-                                                                    always longer)
-LINK_RST_B     the same for link B                                  200 ns
-LINK_RST_POS   position receiver and its FIFO (both sides)          200 ns
-============== ==================================================== =========================
+============== ===================================================== =========================
+Reset          What it clears                                        Minimum length
+============== ===================================================== =========================
+``rst_n``      every register of the chip, all FIFOs and histories   100 ns low
+LINK_RST_A     link A receiver, its FIFO (both sides), ADC A history  200 ns (one SPI access is
+                                                                      always longer)
+LINK_RST_B     the same for link B                                   200 ns
+LINK_RST_POS   position receiver and its FIFO (both sides)           200 ns
+============== ===================================================== =========================
 
 While a link is in reset its receiver accepts nothing, its FIFO is empty and
 (for an ADC link) its history is invalid, so every point is dropped. The

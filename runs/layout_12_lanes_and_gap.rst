@@ -1,5 +1,5 @@
 Layout run 12: fit lanes in their channels, a wider gap
-=====================================================
+=======================================================
 
 Global routing of every layout so far ended with overflow that detailed
 routing then cleared: 303 tracks on the layout of run 10, near the lower
@@ -94,7 +94,8 @@ there only pass. Holding the read multiplexer anywhere drew both buses
 into one place. Aligning the SRAM edge moved the overflow up by a gcell.
 Global routing of the taken layout therefore still ends with 20 tracks of
 overflow, all with free tracks left under the adjustments, and detailed
-routing clears them. This stays listed in the README.
+routing clears them. With hold repaired to 0.15 ns, release 1.0 ends with
+22. This stays listed in the README.
 
 Not checked in this run: the bench, mutants, DRC and LVS, which the whole
 sign-off run makes. The ``rtl`` check failed on the resampler's one-bit

@@ -17,3 +17,6 @@ layout_11_slot_mouth,cf8578a,grt,,,,68,,,,"mouth density 40 -> 20 %: overflow 30
 signoff_03,cf8578a,signoff,0.711,0.000,0.052,,5433,1139060,57290,"whole run with --record: all checks pass but mutants (22 of 30) and drc (fill 0.41 um from corner pad metal, 12; fill off the 5 nm grid, 5421); density passes; record row left in pending"
 signoff_04,0be013a,signoff,0.711,0.000,0.052,,1,1139060,57290,"whole run with --record, fill kept off corner pads and I/O fillers and on the grid: every fill rule passes, M2.j fails (Metal2 32.4 % over the die); mutants 22 of 30; figures written to runs/signoff.csv"
 signoff_05,c04369f,signoff,0.711,0.000,0.052,,0,1139060,57290,"whole run: SIGNOFF OPEN, 29 checks pass, mutants open (22 of 30); DRC clean with density (Metal2 36.4 %), record within 2 % of run 04"
+layout_12_lanes_and_gap,bc360c2,route,0.835,0.000,0.046,20,0,1134943,57375,"lane regions and gap 150 -> 300 um: global-route overflow 460 -> 20 tracks; trials at the corners 26 to 434; rtl check failed on one-bit unpacked arrays"
+signoff_06,6545758,signoff,0.835,0.000,0.046,19,0,1134943,57375,"whole run: 28 pass; record fails (wire length +5 %, power +3 %), mutants open (24 of 30); own checks not run"
+release_1_0,3bcc684,signoff,0.649,0.000,0.091,22,0,1156250,59976,"fresh worktree, empty build, --record: SIGNOFF OPEN, 28 pass, mutants open (24 of 30); own checks pass but core_clk skew in shift mode 0.688 ns; Activ 43.3 %, GatPoly 24.8 %"

@@ -1,5 +1,5 @@
 Sign-off run 06: the layout of the lane regions and the wider gap
-================================================================
+=================================================================
 
 A whole sign-off run (``make signoff`` in a clean worktree of commit
 ``6545758``, build folder reused) judged the layout of run 12 with the
