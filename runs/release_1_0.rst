@@ -104,7 +104,8 @@ View                                      Read back by ``make handoff-check``
 The first ``make handoff-check`` failed on the pad table alone, because
 ``doc/pad_table.rst`` in the commit still had the east pads under the north
 edge. It was written again from this layout by ``make pad-table`` and
-committed, and the check was run again (its result is in the README).
+committed, and the check was run again. That run wrote the views again
+from the same DEF and passed every read-back, the pad table included.
 ``doc/capture_table.rst`` was written by ``make capture-table`` from this
 layout and committed.
 
