@@ -89,7 +89,8 @@
       "+test=spi",
       "+test=nearwrap",
       "+test=fifo_full",
-      "+test=capture"
+      "+test=capture",
+      "+test=write_latency"
     ]
   },
   "spec": "doc/spec.rst",

@@ -287,6 +287,28 @@ last SCK fall to ``spi_cs_n`` rise  0 ns min
 ``spi_cs_n`` high between accesses  100 ns min
 =================================== ==========
 
+A write crosses into the core clock domain through a two-stage
+synchronizer. Its latency is counted in rising ``core_clk`` edges from the
+SCK rise that samples its 32nd bit, and a core edge at the same instant as
+that rise counts as the first. The later edge in the table applies when the
+first core edge follows the SCK rise too closely for the synchronizer to
+take the write, which in a simulation without delays happens only when the
+two edges coincide.
+
+======================================================== ==========
+Write latency                                            Edge
+======================================================== ==========
+the register holds the new value                         4th or 5th
+``irq`` follows a write of ``IRQ_EN`` or ``IRQ_STATUS``  5th or 6th
+======================================================== ==========
+
+The cycle of a write, of which the rules for ``CTRL.LOCK``, W1C bits and
+counters speak, is the core cycle that ends at the edge where the register
+takes the new value. The counts hold where the synchronizer sees the two
+clocks. In the chip they reach it through trees of different insertion
+delay, so at the pins an SCK rise that close to a core edge can be counted
+one edge off.
+
 After ``rst_n`` rises, the slave accepts a transfer only once ``spi_cs_n``
 has been seen high while ``rst_n`` is high. A transfer that was under way
 while ``rst_n`` was low is therefore ignored to its end, and only the next

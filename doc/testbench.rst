@@ -211,6 +211,19 @@ simulated time (``+watchdog_us`` changes it).
        MISO must be low outside the data bits. A chip reset with
        ``test_mode`` low then gives the reset values.
      - interface, capture cycle
+   * - ``write_latency``
+     - The latency of a write, seen at ``irq``. With LINK_ERR pending,
+       ``IRQ_EN`` is written with its bit set and then clear. With the bit
+       enabled, ``IRQ_STATUS`` clears LINK_ERR, which a malformed position
+       frame sets again before each clear. The chip select falls at a core
+       clock edge, and its lead before the first SCK rise places the 32nd
+       SCK rise at 22 phases of the core clock: every twentieth of a period
+       and 1 ps either side of an edge. ``irq`` is sampled 0.2 ns before
+       each core clock edge and must show the new value from the 5th or 6th
+       edge after the SCK rise on. Each of the three cases must reach both
+       ends. Since the simulation has no delays, the 6th comes only where
+       the two edges coincide (phase 0).
+     - interface, write latency
 
 Rules for dropped points
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,11 +334,24 @@ Run ``tb_mut`` (``signoff run signoff/yasp_chip.toml -j 4 --only
 bench,mutants``) passed the bench and caught 24 of 30 mutants over all
 modules (80 %, bar 26) and 17 of 20 in control logic (85 %, bar 14), with
 ``capture`` and ``fifo_full`` catching the two survivors above. Coverage
-was not run again. None of the eight survivors can be told apart from the
-design at the pins, for the reasons in the table, so the bar over all
-modules is not met. None of their proofs in ``tb_mut`` gave a verdict,
+was not run again. None of its nine survivors could be told apart from the
+design at the pins with the interface as it then stood, so the bar over
+all modules is not met. None of their proofs in ``tb_mut`` gave a verdict,
 except that the proof of ``yasp_regs.sv:149`` found no difference within
 eight cycles.
+
+The interface then gained the write latency, and the ``write_latency``
+run checks it. The run was first seen to fail once with the window
+narrowed to the 5th edge (``IRQ_EN set, SCK rise 0 ps after a core clock
+edge: irq follows at edge 6, expected 5 or 5``) and once on a copy of the
+RTL that writes ``IRQ_EN`` a cycle late (edge 7). Run ``mutants_wl``
+(``signoff run signoff/yasp_chip.toml -j 4 --only mutants``, after the
+bench passed in run ``bench_wl``) drew the same mutants. It caught the
+``yasp_regs.sv:149`` survivor (the write strobe inverted as the condition
+of the ``IRQ_EN`` write, which then lands a cycle after the write) with
+``write_latency``, and reached 24 of 30 over all modules (80 %, bar 26)
+and 18 of 20 in control logic (90 %, bar 14). The eight survivors left
+are these.
 
 ================================== ============================================================
 Survivor                           Reason
@@ -354,12 +380,6 @@ not reset (control)                line shifts in empty tags. A reset of 100 ns 
                                    half-scan copies of an idle engine, and every fit starts
                                    each sum from zero at its first point and copies the
                                    half-scan sums again at its middle point.
-``yasp_regs.sv:149``, IRQ_EN       ``IRQ_EN`` takes effect one core cycle later, because the
-written in the cycle after the     address and data of a write stay until the next one. The
-write (control)                    interface gives no time for a write to take effect, and the
-                                   synchronizer of the write toggle moves it by a cycle in the
-                                   chip anyway, so no check at the pins can tell the two apart.
-                                   ``irq`` still follows ``IRQ_EN``, as ``spi`` checks.
 ``yasp_regs.sv:411`` and           Bit 8 (or 6) of a select index is forced, which moves the
 ``yasp_fit_lane.sv:36``,           index out of the vector. Repeated with their own commands
 out-of-range select index          (run ``train``), both pass again. In the mutated model the
@@ -393,5 +413,8 @@ cells and SRAM macros complete the design, with ``FUNCTIONAL`` defined. The
 ``reset`` entry adds ``+verilator+rand+reset+2 +verilator+seed+7``, so that
 the chip starts from random register contents. In run ``tb_mut`` the
 eleven runs simulated 8.4 ms and took 19.4 s of processor time together,
-four at a time (``train`` is the longest, 2.2 ms and 5.5 s). The bench
-also runs in the team's simulator (see ``tools/``).
+four at a time (``train`` is the longest, 2.2 ms and 5.5 s). The
+``write_latency`` run adds 130 us and 0.4 s (run ``bench_wl``). The bench
+also runs in the team's simulator (see ``tools/``). There ``write_latency``
+gives the same counts at both ends, on the RTL and on the routed netlist
+with the kit's cell models and no delays.
