@@ -296,6 +296,129 @@ append report [format "%-10s %-5s %6s %9s %9s %8s  %s  %s" clock edge gates min_
 if {[llength $gates] > 0} {
   append report "\n" [summary core_clk gate $gates 2]
 }
+# Sinks of core_clk by group, with the earliest and the latest of each. A
+# sink's clock path is traced back through the netlist to the core_clk pad:
+# its depth is the number of cells on that path, and its distance the
+# Manhattan distance from the pad's output pin to the sink's clock pin.
+set pad_inst [$block findInst u_pad_core_clk]
+if {$pad_inst eq "NULL"} {
+  fail "no pad u_pad_core_clk"
+}
+set pad_box [[$pad_inst findITerm p2c] getBBox]
+set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set dbu [$block getDbUnitsPerMicron]
+
+# west edge of the position SRAMs
+set pos_west ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *_pos.* [$inst getName]]} {
+    set x [[$inst getBBox] xMin]
+    set pos_west [expr {$pos_west eq "" ? $x : min($pos_west, $x)}]
+  }
+}
+if {$pos_west eq ""} {
+  fail "no position SRAM found"
+}
+
+# cells from the pad to a net, "" when the net does not come from the pad
+proc clock_path {net depth} {
+  global path_cache
+  set name [$net getName]
+  if {[info exists path_cache($name)]} {
+    return $path_cache($name)
+  }
+  set result ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && $depth < 64} {
+    set inst [$driver getInst]
+    if {[$inst getName] eq "u_pad_core_clk"} {
+      set result [list PAD]
+    } elseif {![string match u_pad_* [$inst getName]]} {
+      # Only the clock inputs of the cells that a clock passes are followed.
+      switch -glob -- [[$inst getMaster] getName] {
+        sg13g2_buf* - sg13g2_inv* { set inputs {A} }
+        sg13g2_mux2* { set inputs {A0 A1} }
+        sg13g2_*lgcp* { set inputs {CLK} }
+        default { set inputs {} }
+      }
+      foreach iterm [lmap input $inputs {$inst findITerm $input}] {
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          set path [clock_path [$iterm getNet] [expr {$depth + 1}]]
+          if {$path ne ""} {
+            set result [concat $path [list $inst]]
+            break
+          }
+        }
+      }
+    }
+  }
+  set path_cache($name) $result
+  return $result
+}
+
+proc sink_group {inst path} {
+  global pos_west
+  if {[[$inst getMaster] isBlock]} {
+    return "SRAM clock pins"
+  }
+  if {[string match sg13g2_dll* [[$inst getMaster] getName]]} {
+    return "lockup latches"
+  }
+  foreach cell $path {
+    if {$cell ne "PAD" && [regexp {u_clock_mux_([a-z_]+)\.} [$cell getName] -> link]} {
+      return "behind clock mux $link"
+    }
+  }
+  foreach cell $path {
+    if {$cell ne "PAD" && [string match sg13g2_*lgcp* [[$cell getMaster] getName]]} {
+      return "behind clock gates"
+    }
+  }
+  if {[regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    return "lane $lane"
+  }
+  if {[[$inst getBBox] xMax] < $pos_west} {
+    return "west of position SRAMs"
+  }
+  return "rest of core"
+}
+
+if {[catch {
+  array unset group_rows
+  foreach item $core_tree {
+    lassign $item latency pin_name tree
+    set pin [get_pins $pin_name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+      error "no clock net at $pin_name"
+    }
+    set path [clock_path [$iterm getNet] 0]
+    if {$path eq ""} {
+      error "the clock path of $pin_name does not lead back to u_pad_core_clk"
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {(abs($x - $pad_x) + abs($y - $pad_y)) / double($dbu)}]
+    lappend group_rows([sink_group [$iterm getInst] $path]) [list $tree $pin_name [expr {[llength $path] - 1}] $distance]
+  }
+} message]} {
+  fail "cannot group the sinks: $message"
+}
+set group_report [format "%-24s %6s %9s %9s %8s  %s" group sinks min_ns max_ns spread  "earliest and latest sink: tree delay ns, depth in cells, distance from the pad um"]
+foreach name [lsort [array names group_rows]] {
+  set items [lsort -real -index 0 $group_rows($name)]
+  set first [lindex $items 0]
+  set last [lindex $items end]
+  append group_report "\n" [format "%-24s %6d %9.3f %9.3f %8.3f" $name [llength $items] [lindex $first 0] [lindex $last 0] \
+    [expr {[lindex $last 0] - [lindex $first 0]}]]
+  foreach {label item} [list earliest $first latest $last] {
+    append group_report "\n" [format "    %-8s %7.3f %3d %7.0f  %s" $label {*}[lrange $item 0 0] [lindex $item 2] [lindex $item 3] [lindex $item 1]]
+  }
+}
+append report "\n\nTree delay of core_clk's sinks by group, from the pad's output\n\n$group_report"
+
 file mkdir $out_dir
 set file [open $out_dir/clock_report_${mode}_$corner.rpt w]
 puts $file "Clock sinks in the $mode mode at the $corner corner, $parasitics, [expr {$tree_built ? "" : "no clock tree, "}]layout $::env(DEF_FILE)\n"
