@@ -18,9 +18,13 @@ route: layout-route
 gds: layout-gds
 
 # SIGNOFF_ARGS passes options such as --record or --release to the sign-off.
+# The own checks run whatever the sign-off's verdict, and the target fails
+# at the end if either failed.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/yasp_chip
-	$(MAKE) --no-print-directory checks check-xprop
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/yasp_chip || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # CI: the sources, the lane check, the flow through global placement, the placed netlist against the RTL and the
 # early sign-off of the placed DEF. Further checks join through CI_CHECKS.

@@ -7,10 +7,13 @@ and six short checks of our own cover them. Each prints one PASS or FAIL
 line and exits non-zero on a miss. A missing file or report section, a line
 it cannot parse, a crash or a time-out is a FAIL as well.
 
-``make checks`` runs the five layout checks of ``scripts/checks.mk`` on the
-routed chip. The four-state check runs in the simulator, so its target,
-``make check-xprop``, is in ``tools/checks.mk``. Logs and outputs go to
-``build/checks/``.
+``make checks`` runs all six checks on the routed chip. Each check runs to
+its verdict whatever the others give, and the target fails at the end if
+any of them failed, naming those that did. ``make signoff`` runs it after
+the sign-off, also when the sign-off does not pass. The five layout checks
+are in ``scripts/checks.mk``. The four-state check runs in the simulator,
+so its target, ``make check-xprop``, is in ``tools/checks.mk``. Logs and
+outputs go to ``build/checks/``.
 
 ========================= ================================ ==================== =============================
 Target                    Check                            Limit                Where the limit comes from
@@ -112,6 +115,15 @@ sinks. A gate's clock pin lies ahead of the flops behind it by the gate and
 its branch (1.04 to 1.66 ns from the pad's output at the slow corner,
 against 1.75 to 2.32 ns for the sinks of the shift mode), and the sign-off
 times each gate's enable against that pin.
+
+A last table groups the sinks of ``core_clk`` (SRAM clock pins, lockup
+latches, the flops behind each clock mux, the flops behind clock gates,
+each lane channel, the logic west of the position SRAMs and the rest of
+the core). For each group it gives the earliest and the latest sink with
+its tree delay, its depth (the cells from the pad to the pin) and its
+Manhattan distance from the pad's output. The check fails if a sink's clock
+path cannot be traced back to the pad through buffers, inverters, muxes and
+clock gates.
 
 The check fails unless the clock pins of all six SRAMs are among the sinks,
 and it fails on a layout without a clock tree. The other clocks of the

@@ -8,7 +8,18 @@ CHECK_TIMEOUT ?= 1800
 
 .PHONY: checks check-capture check-clocks check-utilization check-ir-em check-scan capture-table
 
-checks: check-capture check-clocks check-utilization check-ir-em check-scan
+# Every own check runs to its verdict, and the target fails at the end if
+# any of them failed. The four-state check comes from the simulator's
+# include.
+OWN_CHECKS := check-capture check-clocks check-utilization check-ir-em check-scan check-xprop
+
+checks:
+	@failed=; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: own checks:$$failed"; exit 1; fi; \
+	echo "PASS: own checks, all $(words $(OWN_CHECKS))"
 
 # A shell function that runs a check into its log and prints the verdict. A
 # check passes only with exit 0 and a PASS line, so a crash, a time-out or a
