@@ -1,0 +1,86 @@
+Layout run 13: core_clk skew, cause
+===================================
+
+Release 1.0 holds the ``core_clk`` skew of the functional mode with 27 ps in
+hand and misses the limit of 0.6 ns in the shift mode. This record lists
+what sets the earliest and the latest arrival, on the release 1.0 layout,
+before any script was changed.
+
+The layout was rebuilt from commit ``ff8edd6`` with an empty build folder.
+Its routed DEF is the release's (the same digest in two builds), and
+``make check-clocks`` gives the release's figures: 0.573 and 0.252 ns in
+the functional mode, 0.688 and 0.299 ns in the shift mode, at the slow and
+fast corners. The clock report of commit ``ecc4bfc`` adds a table of the
+sinks by group, with each group's earliest and latest sink, its tree delay
+from the pad's output, its depth in cells from the pad and its Manhattan
+distance from the pad. The pad of ``core_clk`` is in the middle of the south
+edge.
+
+Extremes
+--------
+
+================ ==================================== ==========================================
+Mode, corner     Earliest sink                        Latest sink
+================ ==================================== ==========================================
+func, slow       SRAM ``u_set1_pos`` clock, 1.668 ns, ``u_resampler.words_q[54]``, behind the
+                 depth 9, 1,310 um                    words clock gate, 2.241 ns, depth 11,
+                                                      1,430 um
+func, fast       the same SRAM, 0.678 ns              the same flop, 0.930 ns
+shift, slow      ``u_adc_rx_a.capture_rise_q[6]``,    the same flop, 2.241 ns
+                 behind the ADC A clock mux,
+                 1.553 ns, depth 8, 2,088 um
+shift, fast      ``u_adc_rx_a.capture_rise_q[3]``,    the same flop, 0.930 ns
+                 0.631 ns, depth 8, 1,771 um
+================ ==================================== ==========================================
+
+Groups at the slow corner in the shift mode (tree delay from the pad's
+output; the functional mode has the same figures for every group but the
+muxes and latches):
+
+========================== ====== ============= ============= ================================
+Group                      Sinks  Earliest (ns) Latest (ns)   Note
+========================== ====== ============= ============= ================================
+SRAM clock pins                 6         1.668         1.788 hung 0.15 ns ahead on purpose
+behind clock gates          6,617         1.776         2.241 words and read-back branches late
+behind the ADC A mux          433         1.553         1.938 capture flops earliest
+behind the ADC B mux          433         1.602         1.987
+behind the position mux       269         1.605         1.949
+behind the SPI mux             66         1.821         1.938
+lane 0 channel                 96         1.899         2.048
+lane 1 channel                 96         1.853         1.971
+lockup latches                 14         1.771         1.979
+west of the position SRAMs    836         1.772         1.916
+rest of the core            1,843         1.797         2.041
+========================== ====== ============= ============= ================================
+
+Causes
+------
+
+* **Two gated branches.** Of the 84 clock gates, two end late: the
+  resampler's words gate (128 flops, 2.002 to 2.241 ns) and the read-back
+  gate of the registers (160 flops, 1.887 to 2.097 ns). All others end by
+  2.02 ns. The words flops lie along the whole SRAM bank, 1,400 um from
+  end to end, and their branch reaches them through buffers of size 4 and 8
+  that drive wires of 250 to 500 um into buffers of size 16. One such
+  buffer alone takes 0.37 ns.
+* **The tree is judged on the placement.** The tree builder prices wires
+  from the placement, where this tree's skew over the functional sinks is
+  0.27 ns. On the global routes of the same database it is 0.54 ns, and
+  extracted after detailed routing 0.56 ns. Most of the tree becomes 0.16
+  ns faster on the routes, which take the long nets to Metal4 and Metal5,
+  while the two gated branches become up to 0.1 ns slower. The tree's own
+  figures cannot foretell the routed skew, so ideas are judged on global
+  routes here.
+* **SRAM clock pins.** Our hook hangs them 0.15 ns ahead of the mean
+  register latency. On the routed layout they are the earliest sinks of
+  the functional mode, 0.10 ns ahead of the next group.
+* **Links and SPI in the shift mode.** Each clock mux takes ``core_clk``
+  from a leaf net of the core tree, and the link's tree behind it is
+  balanced for the link clock, with the capture flops on short branches
+  close to the pads. Their flops arrive 0.22 ns before the core tree's
+  earliest flop.
+* **Not a cause.** The clock gates' pins spread from 0.92 to 1.52 ns, but
+  the sinks behind them at one depth (11) span the whole window, so the
+  spread comes from below the gates. The pad adds 0.43 ns ahead of the
+  root at the slow corner, the same for every sink, and every leaf buffer
+  drives eight sinks or fewer, as the kit's fanout limit asks.
