@@ -216,14 +216,34 @@ at most eight loads, the cells' fanout limit. The six SRAM clock pins are
 taken off the clock before the tree is built, because the builder would
 otherwise give them a short tree of their own, about 0.9 ns ahead of the
 registers. Once the tree stands, ``flow/sram_clock.tcl`` hangs each SRAM
-clock pin on a net of the register tree near the pin, one level above the
-leaves, so that the SRAM is clocked about 0.15 ns ahead of the mean
-register latency. That lead gives the SRAM read path a little more time
-and helps hold at the SRAM inputs, and it stays well inside the skew
-budget. After routing, with the sign-off's extraction, the core clock
-reaches its 9,497 sinks within 2.30 to 2.74 ns at the slow corner and 0.95
-to 1.18 ns at the fast corner, against limits of 0.6 ns skew and 3.5 ns
-insertion.
+clock pin on the tree net, among all buffers of the core clock with room
+for a load, whose arrival at the pin comes nearest 0.05 ns ahead of the
+mean register latency. The small lead gives the SRAM read path a little
+more time. With a lead of 0.15 ns the SRAMs were the earliest sinks of the
+chip.
+
+The tree builder prices wires from the placement. On the release 1.0
+layout the tree's skew over the functional sinks was 0.27 ns there, 0.54 ns
+on the global routes and 0.56 ns after detailed routing, because the
+routes take most of the tree to the faster upper layers while a few
+branches with small buffers and long wires get slower
+(``runs/layout_13_core_clock.rst``). The tree is therefore evened out on a
+first global route, before the flow's own global route and repair
+(``flow/clock_balance.tcl``, run from ``flow/pre_global_route.tcl``). The
+latest sink's path is followed up to its clock gate or the pad, and every
+buffer on it whose whole subtree is later than the median sink becomes the
+strongest buffer. This is repeated until the latest sink is within 0.15 ns
+of the median or its path has no buffer left to change. The branch behind
+the resampler's words gate needs it most, since its 128 flops lie along
+the whole SRAM bank.
+
+In the shift mode ``test_mode`` sets the four clock muxes to ``core_clk``,
+and the link and SPI flops behind them join the core clock on trees that
+were balanced for their own clocks. In the same hook,
+``flow/shift_clock_legs.tcl`` moves each mux's ``core_clk`` input to the
+tree net that brings those flops best into the core tree's window, judged
+on the global routes with ``test_mode`` high, with a small price on the
+length of the new wire. The functional mode never passes this input.
 
 Each link clock drives its capture flops from branches of its own, built by
 ``flow/link_clocks.tcl`` after the tree. The clock mux is moved next to the
@@ -254,6 +274,12 @@ Metal3 keep 85 % of their tracks, and Metal2 and Metal3 keep 35 % and 50 %,
 so that the detailed router can reach the cell and SRAM pins. The bond pads
 only abut their pads' pins, so ``flow/bond_straps.tcl`` joins each pair by
 a TopMetal2 strap, without which extraction stops on the pad nets as open.
+After detailed routing, ``flow/routed_repair.tcl`` extracts the routed
+nets, repairs every net that comes within a fifth of its slew or
+capacitance limit and routes the changed nets again. The detailed router
+can take a net far round congested gcells, and one net behind a weak gate
+left global routing at 64 % of its slew limit and broke it once extracted
+at the slow corner.
 
 The seal ring and the fill are added to the final GDS by
 ``scripts/seal_and_fill.py``, which KLayout runs with the kit's device

@@ -87,7 +87,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
 
 # detailed route
-export POST_DETAIL_ROUTE_TCL = flow/bond_straps.tcl
+export POST_DETAIL_ROUTE_TCL = flow/post_detail_route.tcl
 
 # Decap cells break rule M1.b next to some cells, so the rows are filled
 # with plain fill cells only.

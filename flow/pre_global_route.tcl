@@ -12,3 +12,5 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 set_global_routing_layer_adjustment TopMetal2 0.15
 
+
+source [file join [file dirname [info script]] clock_balance.tcl]

@@ -1,11 +1,11 @@
 # SRAM clock pins on the register tree
 
-# Each SRAM clock pin is hung on a net of the core clock's tree near the
-# pin, one level above the register leaves, so that it is clocked a little
-# ahead of the registers. The lead helps both the read path out of the SRAM
-# and hold at its inputs, and stays well inside the skew budget.
+# Each SRAM clock pin is hung on a net of the core clock's tree, so that it
+# is clocked a little ahead of the registers. The lead helps the read path
+# out of the SRAM and hold at its inputs. At 0.15 ns the SRAMs set the
+# earliest arrival of the whole tree, so it is kept to 0.05 ns.
 set block [ord::get_db_block]
-set sram_lead 0.15
+set sram_lead 0.05
 set fanout_limit 8
 estimate_parasitics -placement
 
@@ -25,7 +25,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   }
 }
 if {$count == 0} {
-  utl::error FLW 64 "No register of the core clock has a clock arrival."
+  utl::error FLW 64 "No register of the core clock has a clock arrival within half a period, so there is no clock tree to hang the SRAM clocks on."
 }
 set target [expr {$sum / $count - $sram_lead}]
 puts [format "SRAM clocks: register latency %.3f ns over %d pins, target %.3f ns" [expr {$sum / $count}] $count $target]
@@ -63,11 +63,11 @@ proc clock_tree_root {net} {
   return ""
 }
 
-# Candidate nets: driven by a buffer or inverter of the tree that carries
+# Candidate nets: driven by a buffer or inverter on a clock net that carries
 # the core clock alone, not inverted, with room for one more load.
 set candidates {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
     continue
   }
   set output ""
@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
       set output $iterm
     }
   }
-  if {$output eq "" || [$output getNet] eq "NULL"} {
+  if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
     continue
   }
   set net [$output getNet]
@@ -120,13 +120,10 @@ foreach entry $::sram_clock_pins {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance > 800.0} {
-      continue
-    }
     lappend scored [list [expr {abs($arrival - $target) + $distance / 2000.0}] $net $distance]
   }
   if {![llength $scored]} {
-    utl::error FLW 65 "No tree net of the core clock near the clock pin of $inst_name."
+    utl::error FLW 65 "No buffer of the core clock tree below $original_net has room for the clock pin of $inst_name."
   }
   set best ""
   set best_error 1e9
