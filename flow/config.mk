@@ -51,12 +51,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/lane_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/lane_regions_remove.tcl
 
-# Hold is repaired to 0.15 ns. The sign-off's extraction reads about 50 ps
-# less hold slack than the repair's estimated wires, and a margin of 0.1 ns
-# left 46 ps at the fast corner, on a path into an SRAM input that the
-# repair never touched. At 0.15 ns the worst hold slack at sign-off is
-# 91 ps, for about 2,200 more delay cells and 0.19 ns of setup slack.
-export HOLD_SLACK_MARGIN = 0.15
+# Hold is repaired to 0.2 ns. The sign-off's extraction reads 50 to 150 ps
+# less hold slack than the repair's global routes. At 0.15 ns the evened-out
+# core clock tree left 43 ps at the fast corner into an SRAM data pin, and
+# at 0.2 ns the worst functional hold path has 53 ps.
+export HOLD_SLACK_MARGIN = 0.2
 export TNS_END_PERCENT = 100
 
 # Setup is repaired to 0.3 ns beyond the period. On the estimated wires of

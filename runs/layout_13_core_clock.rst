@@ -84,3 +84,70 @@ Causes
   spread comes from below the gates. The pad adds 0.43 ns ahead of the
   root at the slow corner, the same for every sink, and every leaf buffer
   drives eight sinks or fewer, as the kit's fanout limit asks.
+
+Attempts
+--------
+
+Each attempt ran from the changed stage to the routed layout on four
+threads, and ``scripts/clock_report.tcl`` read the routed DEF at both
+corners in both modes (tree skew, slow / fast). Ideas were judged on the
+global routes, which foretold the routed window within about 0.05 ns,
+where the tree's own placement estimate could not.
+
+=== ======================================================== ============= ============= ==========
+Run Change                                                   func (ns)     shift (ns)    hold, fast
+=== ======================================================== ============= ============= ==========
+1.0 release 1.0                                              0.573 / 0.252 0.688 / 0.299 91 ps
+0   the tree builder's own bounds (``-max_skew 0.3``,        unchanged     unchanged
+    buffer distance, level balance)
+1   strongest buffers on the late paths above the leaves;    0.351 / 0.178 0.535 / 0.229 not run
+    shift legs centred; SRAM lead 0.05 ns
+2   leaf buffers included; legs judged by the shift window   0.323 / 0.141 0.483 / 0.205 slew fails
+3   a price of 0.05 ns per mm on a leg's wire; routed slew   0.275 / 0.126 0.428 / 0.184 43 ps
+    repair
+4   3 with hold repaired again on the routed wires           rejected      rejected
+5   3 with an SRAM lead of 0.10 ns                           0.369 / 0.145 0.475 / 0.206 66 ps
+6   5 with the SRAM pins hung again on the global routes     0.372 / 0.180 0.545 / 0.233 55 ps
+=== ======================================================== ============= ============= ==========
+
+* **0.** The tree builder reported its tree within ``-max_skew 0.3`` by
+  its own measure and built the same tree. It raises a buffer distance
+  below 151 um to that value, and it always balances gated branches, so
+  neither setting changed anything.
+* **1.** ``flow/clock_balance.tcl`` runs a first global route before the
+  flow's own. It follows the latest sink's path and makes every buffer
+  whose whole subtree is later than the median the strongest buffer. In
+  the words branch a buffer of size 4 drove a buffer of size 16 over
+  250 um, and six buffers changed. ``flow/shift_clock_legs.tcl`` moved the
+  ADC legs so that their flops were centred on the core window, but kept
+  the position leg, because no net it tried kept the flops inside that
+  window.
+* **2.** The leaf buffers of late subtrees were strengthened too (13
+  buffers in all), and each leg was judged by the shift-mode window it
+  leaves. All three link legs then went to one net, up to 1,090 um away,
+  and arrived about 0.1 ns later on the routed chip than on the global
+  routes. The sign-off's electrical check failed at the slow corner on one
+  data net (2.519 ns against a slew limit of 2.507 ns). Its driver, a
+  single-drive AND-OR gate, is 242 um from its load, and the detailed
+  router took the wire 300 um west round a congested gcell, where the
+  global route had it at 64 % of the limit.
+* **3.** A leg's wire now costs 0.05 ns per mm in its score, so the ADC
+  legs stay within 340 um. ``flow/routed_repair.tcl`` extracts the routed
+  wires and repairs each net within a fifth of its slew or capacitance
+  limit (three slew and two capacitance nets, five buffers), then routes
+  those nets again. Both modes keep over 0.1 ns in hand. Hold at the fast
+  corner fell to 43 ps, on the path from ``words_q[115]``, behind the
+  strengthened words branch, into an SRAM data pin whose clock now leads
+  the registers by less.
+* **4.** A hold repair on the extracted routed wires, to 0.1 ns, timed the
+  link inputs by the flow's constraints, found them 0.67 ns short and put
+  555 buffers on 27 link and core endpoints, after which the router left a
+  short on Metal5. The sign-off times those inputs against their pins and
+  passes them, so this repair was taken back.
+* **5.** With the SRAM lead at 0.10 ns the SRAM hook hung its pins on
+  upper tree nets, which the routes make faster, so the SRAMs became the
+  earliest sinks again. Hold rose to 66 ps, and the skew of both modes
+  grew.
+* **6.** Hanging the SRAM pins again on the global routes met its aim
+  there (five of six within 0.015 ns), but the legs that followed left the
+  position link early and the two ADC links late, and hold reached 55 ps.
