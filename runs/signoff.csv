@@ -1,17 +1,17 @@
 name,figure,value
 yasp_chip,bench_fit_lanes,2
 yasp_chip,bench_result_cycles,9008
-yasp_chip,cell_area_um2,1.15625e+06
+yasp_chip,cell_area_um2,1.21469e+06
 yasp_chip,core_area_um2,3.4027e+06
 yasp_chip,die_area_um2,6.61004e+06
 yasp_chip,excepted_endpoints,8983
 yasp_chip,exceptions,18
-yasp_chip,hold_slack_ns,0.090935
+yasp_chip,hold_slack_ns,0.043664
 yasp_chip,max_delays_ns,58.695
 yasp_chip,period_ns,8.695
-yasp_chip,power_mw,41.8408
+yasp_chip,power_mw,42.2192
 yasp_chip,result_latency_margin,-992
-yasp_chip,setup_slack_ns,0.649107
+yasp_chip,setup_slack_ns,0.826708
 yasp_chip,synth_cells,47903
 yasp_chip,timed_endpoints,49390
-yasp_chip,wire_length_um,3.63999e+06
+yasp_chip,wire_length_um,3.71155e+06
