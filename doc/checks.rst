@@ -133,6 +133,18 @@ without a limit.
 The timer's own skew report is not used, since it can read far more than
 the spread of the arrivals at the sinks.
 
+On the release 1.1 layout the check reads these figures (tree skew against
+the limit of 0.6 ns, insertion from the chip's pin against 3.5 ns):
+
+====== ====== ========= =========
+Mode   Corner Tree skew Insertion
+====== ====== ========= =========
+func   slow    0.283 ns  2.932 ns
+func   fast    0.137 ns  1.222 ns
+shift  slow    0.426 ns  3.204 ns
+shift  fast    0.188 ns  1.345 ns
+====== ====== ========= =========
+
 The sign-off's skew figure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -231,3 +231,48 @@ routed chip left these findings, each shown by a report or a layout.
        GatPoly filler drawn wherever the kit's distances allow (43.3 % and
        24.8 %).
      - whole sign-off run of release 1.0 (``runs/release_1_0.rst``)
+
+Findings from release 1.0
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D6
+     - ``core_clk`` skew reads 0.688 ns in the shift mode at the slow
+       corner (limit 0.6), and 0.573 ns in the functional mode. Two gated
+       branches with small buffers driving long wires end late, the SRAM
+       clock pins lead by 0.15 ns, and the link and SPI flops behind the
+       clock muxes arrive early in the shift mode. The tree builder judged
+       its tree on the placement, where it read 0.27 ns.
+     - high
+     - Tree evened out on a first global route, shift legs into the clock
+       muxes placed on the routes, SRAM lead 0.05 ns, routed slew repair,
+       hold repaired to 0.2 ns. Release 1.1 reads 0.283 and 0.426 ns
+       (functional and shift, slow corner).
+     - ``make check-clocks`` on release 1.1 (``runs/release_1_1.rst``),
+       attempts in ``runs/layout_13_core_clock.rst``
+   * - D7
+     - ``make signoff`` stopped at the first failing own check, so the scan
+       shift, four-state, utilization and current density checks never ran
+       in that command.
+     - medium
+     - ``make checks`` runs every own check to its verdict and fails at the
+       end, naming the failures; ``make signoff`` runs it whatever the
+       sign-off gives.
+     - ``runs/checks_fail_once.rst`` (five failures in one run on a
+       missing layout) and the release 1.1 build
+   * - D8
+     - The interface gave no time for a register write to take effect, so
+       a write that lands a cycle late passed every run.
+     - medium
+     - Specified in ``doc/interface.rst`` as a range of core clock edges
+       after the SCK edge that completes the write.
+     - bench run ``write_latency``, with the SCK phase swept over a core
+       cycle; it catches the ``IRQ_EN`` write mutant

@@ -245,6 +245,12 @@ tree net that brings those flops best into the core tree's window, judged
 on the global routes with ``test_mode`` high, with a small price on the
 length of the new wire. The functional mode never passes this input.
 
+On the release 1.1 layout the tree skew of ``core_clk`` is 0.283 ns in the
+functional mode and 0.426 ns in the shift mode at the slow corner (0.137
+and 0.188 ns at the fast corner), against a limit of 0.6 ns, and the
+latest sink is 3.20 ns from the chip's clock pin, against 3.5 ns
+(``doc/checks.rst``).
+
 Each link clock drives its capture flops from branches of its own, built by
 ``flow/link_clocks.tcl`` after the tree. The clock mux is moved next to the
 link's clock pad before the tree, and a strong buffer behind it drives the

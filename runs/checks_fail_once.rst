@@ -158,6 +158,34 @@ failed::
 On the placed DEF of commit ``6545758`` it passed with all 696 registers
 of each lane in its channel.
 
+Every check in one run
+----------------------
+
+``make checks`` was run with ``CHECK_DEF``, ``CHECK_CHAINS`` and
+``CHECK_SIGNOFF_RUN`` naming files that do not exist. Each check ran to its
+own verdict, the four-state check passed on the RTL and the netlist, and
+the target failed at the end with the five that failed::
+
+    FAIL: capture table, slow corner: cannot load the design: no layout build/none.def
+    FAIL: clock report, func mode, slow corner: cannot load the design: no layout build/none.def
+    FAIL: utilization: no layout build/none.def
+    FAIL: current density: missing build/none/layout/final.def
+    FAIL: scan shift: cannot read build/none.def
+    FAIL: own checks: check-capture check-clocks check-utilization check-ir-em check-scan
+
+(Every corner and mode of the capture and clock checks printed its own
+line; one of each is shown.)
+
+SRAM clock hook
+---------------
+
+``flow/sram_clock.tcl`` was run after ``flow/pre_cts.tcl`` on the placed
+chip, which has no clock tree. It stopped at its first query with
+``FLW-0064 No register of the core clock has a clock arrival within half a
+period, so there is no clock tree to hang the SRAM clocks on``. Its second
+stop, a tree with no buffer that has room for the pin (``FLW-0065``), has
+not been seen to fire.
+
 Congestion map
 --------------
 

@@ -108,6 +108,7 @@ Run Change                                                   func (ns)     shift
 4   3 with hold repaired again on the routed wires           rejected      rejected
 5   3 with an SRAM lead of 0.10 ns                           0.369 / 0.145 0.475 / 0.206 66 ps
 6   5 with the SRAM pins hung again on the global routes     0.372 / 0.180 0.545 / 0.233 55 ps
+7   3 with hold repaired to 0.2 ns at global routing         0.283 / 0.137 0.426 / 0.188 44 ps
 === ======================================================== ============= ============= ==========
 
 * **0.** The tree builder reported its tree within ``-max_skew 0.3`` by
@@ -151,3 +152,14 @@ Run Change                                                   func (ns)     shift
 * **6.** Hanging the SRAM pins again on the global routes met its aim
   there (five of six within 0.015 ns), but the legs that followed left the
   position link early and the two ADC links late, and hold reached 55 ps.
+* **7.** Attempts 5 and 6 were taken back, and the flow's hold repair at
+  global routing went from 0.15 to 0.2 ns. The worst functional hold path
+  has 53 ps. The worst path of all is now in the shift mode (44 ps), from
+  FIFO A's read pointer into its first synchronizer stage, whose flop the
+  leg brings later, and which the flow's functional constraints do not
+  time. This is release 1.1, whose fresh build gave the same routed DEF
+  (``runs/release_1_1.rst``).
+
+After three well-founded attempts both modes were within the limit with
+margin, so no miss is listed. Hold at the fast corner has less in hand
+than in release 1.0, which is listed in the release record.

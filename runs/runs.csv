@@ -20,3 +20,5 @@ signoff_05,c04369f,signoff,0.711,0.000,0.052,,0,1139060,57290,"whole run: SIGNOF
 layout_12_lanes_and_gap,bc360c2,route,0.835,0.000,0.046,20,0,1134943,57375,"lane regions and gap 150 -> 300 um: global-route overflow 460 -> 20 tracks; trials at the corners 26 to 434; rtl check failed on one-bit unpacked arrays"
 signoff_06,6545758,signoff,0.835,0.000,0.046,19,0,1134943,57375,"whole run: 28 pass; record fails (wire length +5 %, power +3 %), mutants open (24 of 30); own checks not run"
 release_1_0,3bcc684,signoff,0.649,0.000,0.091,22,0,1156250,59976,"fresh worktree, empty build, --record: SIGNOFF OPEN, 28 pass, mutants open (24 of 30); own checks pass but core_clk skew in shift mode 0.688 ns; Activ 43.3 %, GatPoly 24.8 %"
+layout_13_core_clock,b5103e8,route,0.827,0.000,0.044,22,0,1214686,65479,"tree evened out on a first global route, shift legs, SRAM lead 0.05 ns, routed slew repair, hold margin 0.2 ns: core_clk skew slow func 0.573 -> 0.283 ns, shift 0.688 -> 0.426 ns; seven attempts in the record"
+release_1_1,b5103e8,signoff,0.827,0.000,0.044,22,0,1214686,65479,"fresh worktree, empty build, --record: SIGNOFF OPEN, 28 pass, mutants open (24 of 30, control 18 of 20); all six own checks pass; hold at fast 44 ps (shift)"
