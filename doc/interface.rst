@@ -7,6 +7,10 @@ gives everything that can be seen at the pins and in the registers. Widths,
 rounding and the fit itself are defined in the arithmetic section of the
 specification (``doc/spec.rst``).
 
+The interface described here is version 2 (``ID`` A52x). Version 1, the
+interface of release 1.1, lacks the SCAN_DONE interrupt and is otherwise
+the same, as the section Version 1 at the end describes.
+
 Pins
 ----
 
@@ -330,7 +334,7 @@ starts. Reads of unused addresses return 0 and writes to them are ignored.
 ======= ================== ====== ======== =====================================================
 Address Name               Access Reset    Contents
 ======= ================== ====== ======== =====================================================
-0x00    ``ID``             RO     A51x     15:8 chip code 0xA5, 7:4 version 1, 3:0 fit lanes
+0x00    ``ID``             RO     A52x     15:8 chip code 0xA5, 7:4 version 2, 3:0 fit lanes
 0x01    ``CTRL``           RW     0080     see below
 0x02    ``SCAN_LEN``       RW     0200     9:0 points per scan N; 0 and values over 512 mean 512
 0x03    ``PASSES``         RW     0004     2:0 passes per fit; 0 means 1, over 4 means 4
@@ -338,8 +342,8 @@ Address Name               Access Reset    Contents
 0x05    ``AMP_MIN``        RW     0040     smallest valid amplitude, in ADC units
 0x06    ``PERIOD_LO``      RW     1893     reciprocal period estimate, bits 15:0
 0x07    ``PERIOD_HI``      RW     0004     reciprocal period estimate, bits 31:16
-0x08    ``IRQ_EN``         RW     0000     interrupt enables, bits as ``IRQ_STATUS``
-0x09    ``IRQ_STATUS``     W1C    0000     0 FIT_DONE, 1 OVERRUN, 2 LINK_ERR, 3 RESULT_LOST
+0x08    ``IRQ_EN``         RW     0000     4:0 interrupt enables, bits as ``IRQ_STATUS``
+0x09    ``IRQ_STATUS``     W1C    0000     0 FIT_DONE, 1 OVERRUN, 2 LINK_ERR, 3 RESULT_LOST, 4 SCAN_DONE
 0x0A    ``STATUS``         RO     0000     see below
 0x0B    ``RES_STATUS``     W1C    0000     0 READY, 1 OVERWRITTEN, 2 LOST
 0x0C    ``LOST_SCANS``     cnt    0000     scans lost for want of a free set
@@ -428,8 +432,42 @@ Interrupt
 period of that register's clock edge; the host samples it on its own
 clock. LINK_ERR is set on every link error, also when the counter is
 saturated. FIT_DONE is set when a fit completes (also when the bank is locked),
-OVERRUN when a scan is lost, LINK_ERR when a link counter increments, and
-RESULT_LOST as described above.
+OVERRUN when a scan is lost, LINK_ERR when a link counter increments,
+RESULT_LOST as described above, and SCAN_DONE when a scan ends. Bits 15:5
+of ``IRQ_EN`` and ``IRQ_STATUS`` read 0, and writes to them are ignored.
+
+SCAN_DONE lets the host move the stage to the next mark as soon as the last
+position frame of a scan has been taken, without polling ``STATUS[4]``. It
+is set on the falling edge of ``STATUS[4]``, whether the scan's points were
+stored, the scan was lost for want of a set, or ``CTRL.ABORT`` ended it.
+The timing is as follows, with ``STATUS[4]`` falling at a rising
+``core_clk`` edge E:
+
+* SCAN_DONE reads 1 from edge E+1. It is set at the end of the first core
+  cycle in which ``STATUS[4]`` reads 0.
+* With ``IRQ_EN[4]`` set, ``irq`` rises at edge E+2, one edge after the
+  status bit, as for the other bits.
+* A W1C write of bit 4 whose effect lands at edge E+1 is a clear in the
+  same cycle as the set, so SCAN_DONE stays set.
+* ``irq`` follows a write of ``IRQ_EN`` or ``IRQ_STATUS`` at the 5th or
+  6th core edge, as the write latency table under SPI gives.
+
+A chip reset (``rst_n``) in mid-scan clears SCAN_DONE and sets nothing. An
+ABORT written while no scan is running (``STATUS[4]`` reads 0, for example
+while a START waits for its first position frame) sets nothing either. A
+scan of one position frame (``SCAN_LEN`` = 1) begins and ends in the same
+core cycle, so ``STATUS[4]`` never reads 1 and the scan does not set
+SCAN_DONE.
+
+As an example, a host that measures a row of marks writes ``IRQ_EN`` =
+0x0011 (FIT_DONE and SCAN_DONE) once, and for each mark moves the stage to
+the mark and writes ``CTRL`` = 0x0082 (START, with CORR_EN kept). On each
+``irq`` it reads ``IRQ_STATUS`` and writes the bits that it found set back
+to it. For SCAN_DONE it steps the stage to the next mark and writes START
+again once the stage has settled, while the chip fits the scan that just
+ended. For FIT_DONE it reads the result bank. A lost scan also sets
+SCAN_DONE, so a host that must know whether the points were stored checks
+OVERRUN as well, which a lost scan sets at its first position frame.
 
 Resets
 ------
@@ -464,3 +502,14 @@ The first access after a reset may come:
 The minimum lengths cover the slowest clock: four cycles of a 50 MHz link
 clock or two of the SPI clock complete within 100 ns, and every
 synchronizer then holds its reset value.
+
+Version 1
+---------
+
+Version 1 is the interface of release 1.1 (``ID`` A51x, version field 1).
+It has no SCAN_DONE. Bit 4 of ``IRQ_EN`` and of ``IRQ_STATUS`` reads 0 and
+is not writable there (bits 15:4 of both registers read 0, and writes to
+them are ignored), so ``irq`` never follows the end of a scan. A host that
+needs the end of a scan must poll ``STATUS[4]``, and every poll is a read
+of 40 SCK edges (2 us at 20 MHz). Every other rule of this document holds
+for both versions, and the host tells them apart by ``ID[7:4]``.

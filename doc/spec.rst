@@ -27,23 +27,23 @@ the chip is built with two. The pins, registers and protocols are in
 Units
 -----
 
-=================== ============== ===========================================================
-Module              Clock          Job
-=================== ============== ===========================================================
-``yasp_chip``       all            pad ring, instantiates the core
-``yasp_core``       all            wiring of the units, clock muxes, reset synchronizers
-``yasp_adc_rx``     ``adc_dco_*``  DDR capture, deframing, write side of its FIFO (two)
-``yasp_pos_rx``     ``pos_clk``    DDR capture, deframing, write side of its FIFO
-``yasp_async_fifo`` both           Gray-pointer FIFO, four entries in flip-flops (three)
-``yasp_resampler``  ``core_clk``   sample histories, tap check, cubic interpolator
-``yasp_scan_buffer````core_clk``   two sets of three SRAMs, set owners, fill and read control
-``yasp_phase_gen``  ``core_clk``   phase of each point, cosine and sine table, basis sums
-``yasp_fit_lane``   ``core_clk``   products and 40-bit sums of its channels (``FIT_LANES``)
-``yasp_solver``     ``core_clk``   3x3 solves, CORDIC, amplitude, position, period correction
-``yasp_fit_ctrl``   ``core_clk``   pass control and point sequencing
-``yasp_spi_slave``  ``spi_sck``    shift register, command decode, crossing to the registers
-``yasp_regs``       ``core_clk``   configuration, status, results, interrupt
-=================== ============== ===========================================================
+==================== ============== ===========================================================
+Module               Clock          Job
+==================== ============== ===========================================================
+``yasp_chip``        all            pad ring, instantiates the core
+``yasp_core``        all            wiring of the units, clock muxes, reset synchronizers
+``yasp_adc_rx``      ``adc_dco_*``  DDR capture, deframing, write side of its FIFO (two)
+``yasp_pos_rx``      ``pos_clk``    DDR capture, deframing, write side of its FIFO
+``yasp_async_fifo``  both           Gray-pointer FIFO, four entries in flip-flops (three)
+``yasp_resampler``   ``core_clk``   sample histories, tap check, cubic interpolator
+``yasp_scan_buffer`` ``core_clk``   two sets of three SRAMs, set owners, fill and read control
+``yasp_phase_gen``   ``core_clk``   phase of each point, cosine and sine table, basis sums
+``yasp_fit_lane``    ``core_clk``   products and 40-bit sums of its channels (``FIT_LANES``)
+``yasp_solver``      ``core_clk``   3x3 solves, CORDIC, amplitude, position, period correction
+``yasp_fit_ctrl``    ``core_clk``   pass control and point sequencing
+``yasp_spi_slave``   ``spi_sck``    shift register, command decode, crossing to the registers
+``yasp_regs``        ``core_clk``   configuration, status, results, interrupt
+==================== ============== ===========================================================
 
 ``FIT_LANES`` is 2 or 4. Elaboration stops on any other value, because a
 third lane would serve one order alone at four cycles a point and miss the
@@ -172,11 +172,33 @@ would have been used.
 The fit engine frees its set and commits its results at most 8M + 960 core
 cycles (four lanes) after the scan's last position frame enters the core.
 
+Registers and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``yasp_regs`` holds the configuration, status, counters, read-back words and
+the result bank. ``ID`` carries the chip code 0xA5, the interface version
+(2) and ``FIT_LANES``, so the two-lane chip reads 0xA522. Version 1 of
+release 1.1 reads 0xA512 and has only bits 3:0 of ``IRQ_EN`` and
+``IRQ_STATUS``.
+
+Apart from SCAN_DONE, the interrupt sources reach the registers as one-cycle
+pulses: the fit engine's commit (FIT_DONE, and RESULT_LOST when the lock
+holds the bank back), the scan buffer's lost scan (OVERRUN) and the error
+pulses of the three links (LINK_ERR). For SCAN_DONE, ``yasp_regs`` keeps a
+copy of the scan buffer's running flag (``STATUS[4]``) one cycle late, and
+sets the bit in every cycle in which the copy is 1 and the flag is 0. Every
+scan that raised the flag, stored, lost or aborted, therefore sets it one
+edge after the flag falls. A scan of one frame begins and ends in the same
+cycle, never raises the flag and sets nothing. A set wins over a W1C clear
+in the same cycle, and ``irq`` is a register loaded with the OR of
+``IRQ_STATUS`` AND ``IRQ_EN``, one edge behind the status. The interface
+gives the timing at the registers edge by edge.
+
 Latency budget
 ~~~~~~~~~~~~~~
 
-Core cycles from the last position frame at the pins to ``irq`` rising,
-four passes forced, 512 points, no SPI traffic:
+Core cycles from the last position frame at the pins to ``irq`` rising
+with only FIT_DONE enabled, four passes forced, 512 points, no SPI traffic:
 
 ================================================== ========== ========== ==========
 Item                                               Four lanes Two lanes  Built
