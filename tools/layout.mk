@@ -19,9 +19,9 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # laypnr's databases are its own, so every stage that other tools read is
-# also written as DEF
+# also written as DEF (to $(2) when given)
 define layout_def
-	ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb DEF_FILE=$(LAYOUT_RESULTS)/$(1).def \
+	ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb DEF_FILE=$(or $(2),$(LAYOUT_RESULTS)/$(1).def) \
 	  $(LAYPNR) -no_init -threads $(or $(NUM_CORES),4) -exit $(FLOW_HOME)/scripts/write_def.tcl
 endef
 
@@ -38,7 +38,7 @@ LAYOUT_INPUTS_cts = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/
 LAYOUT_INPUTS_grt = flow/pre_global_route.tcl flow/clock_balance.tcl flow/shift_clock_legs.tcl flow/post_global_route.tcl \
   flow/capture_data.tcl
 LAYOUT_INPUTS_route = flow/post_detail_route.tcl flow/routed_repair.tcl flow/bond_straps.tcl
-LAYOUT_INPUTS_fill = scripts/seal_and_fill.py
+LAYOUT_INPUTS_fill = $(LAYOUT_FILL_SCRIPT)
 
 layout-inputs:
 	@mkdir -p $(LAYOUT_RESULTS); stale=; \
@@ -120,22 +120,56 @@ layout-route: layout-grt
 	$(LAYOUT_MAKE) route
 	$(call layout_def,5_route)
 
+# The stock finish step merges the GDS again on every run, because its merge
+# depends on a phony check, and KLayout writes the time into each GDS. So
+# finish leaves the merged GDS alone (-o), and from the final DEF on a step
+# runs only when the content of its inputs changes. The DEF replaces the old
+# one only when it differs, and the merge and the seal ring and fill keep a
+# stamp of their inputs beside their output.
+LAYOUT_FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
+LAYOUT_MERGED := $(LAYOUT_RESULTS)/6_final.gds
+
 layout-gds: layout-route
-	$(LAYOUT_MAKE) finish
-	$(call layout_def,6_final)
+	$(LAYOUT_MAKE) -o $(LAYOUT_MERGED) finish
+	$(call layout_def,6_final,$(LAYOUT_FINAL_DEF).new)
+	if cmp -s $(LAYOUT_FINAL_DEF).new $(LAYOUT_FINAL_DEF); then rm -f $(LAYOUT_FINAL_DEF).new; \
+	  else mv -f $(LAYOUT_FINAL_DEF).new $(LAYOUT_FINAL_DEF); fi
 	$(MAKE) --no-print-directory layout-seal-fill
+
+# A stamp holds the tool's version ($(1)) and the digests of the input files
+# ($(2)), and is rewritten only when they change. Its lines also run under
+# make -n, so that a dry run reads the same stamps as a real one. A stamp
+# missing beside its output, as in a layout built before the stamps were
+# kept, takes the output's date, so that the output is kept.
+define layout_stamp
+	+@{ $(1) && for file in $(2); do sha256sum < $$file || exit 1; done; } > $@.new
+	+@if cmp -s $@.new $@; then rm -f $@.new; \
+	  elif [ ! -f $@ ] && [ -f $(@:.inputs=) ]; then mv -f $@.new $@; touch -r $(@:.inputs=) $@; \
+	  else mv -f $@.new $@; fi
+endef
+
+$(LAYOUT_MERGED).inputs: $(LAYOUT_FINAL_DEF) FORCE | layout-inputs
+	$(call layout_stamp,klayout -v,$(LAYOUT_FINAL_DEF) $(FLOW_HOME)/util/def2stream.py)
+
+$(LAYOUT_MERGED): $(LAYOUT_MERGED).inputs
+	$(LAYOUT_MAKE) $@
 
 # seal ring and density fill, added to the final GDS by KLayout with the kit's
 # device library
 LAYOUT_GDS := $(LAYOUT_RESULTS)/6_final_fill.gds
+LAYOUT_FILL_SCRIPT ?= scripts/seal_and_fill.py
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 layout-seal-fill: $(LAYOUT_GDS)
 
-$(LAYOUT_GDS): $(LAYOUT_RESULTS)/6_final.gds scripts/seal_and_fill.py | layout-inputs
+# The merge's stamp counts too, so that a dry run sees a merge to come.
+$(LAYOUT_GDS).inputs: $(LAYOUT_MERGED) FORCE | layout-inputs
+	$(call layout_stamp,klayout -v,$(LAYOUT_MERGED).inputs $(LAYOUT_MERGED) $(LAYOUT_FILL_SCRIPT))
+
+$(LAYOUT_GDS): $(LAYOUT_GDS).inputs
 	rm -f $@
-	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r scripts/seal_and_fill.py \
-	  -rd input=$< -rd output=$@.partial > $(LAYOUT_WORK)/logs/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)/7_seal_fill.log 2>&1 \
+	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r $(LAYOUT_FILL_SCRIPT) \
+	  -rd input=$(LAYOUT_MERGED) -rd output=$@.partial > $(LAYOUT_WORK)/logs/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)/7_seal_fill.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_WORK)/logs/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)/7_seal_fill.log; exit 1; }
 	mv $@.partial $@
 
