@@ -11,6 +11,7 @@ HANDOFF_CORNERS := slow typ fast
 # sessions read the DEF written from it and refuse a DEF older than it.
 HANDOFF_DEF := $(HANDOFF_LAYOUT)/6_final.def
 HANDOFF_ODB := $(HANDOFF_LAYOUT)/6_final.odb
+HANDOFF_FILL_GDS := $(HANDOFF_LAYOUT)/6_final_fill.gds
 
 HANDOFF_GDS := $(HANDOFF_DIR)/yasp_chip.gds
 HANDOFF_LEF := $(HANDOFF_DIR)/yasp_chip.lef
@@ -38,6 +39,27 @@ handoff-sdc: $(HANDOFF_SDCS)
 handoff-pads: $(HANDOFF_PADS)
 handoff-manifest: $(HANDOFF_MANIFEST)
 
+# The views are judged by the content of their inputs, since the layout's
+# DEF can be written again unchanged. Each input has a stamp of its digest,
+# rewritten only when the content changes, and the views depend on the
+# stamps. The stamps are also written under make -n, so that a dry run
+# reads the same stamps as a real one.
+HANDOFF_STAMPS = $(HANDOFF_DIR)/inputs
+HANDOFF_INPUTS = $(HANDOFF_DEF) $(HANDOFF_FILL_GDS) scripts/handoff_views.tcl scripts/pad_order.py \
+  flow/yasp_func.sdc flow/yasp_shift.sdc
+handoff_input = $(HANDOFF_STAMPS)/$(notdir $(1)).sha256
+
+define handoff_stamp
+$(call handoff_input,$(1)): $(1) FORCE
+	+@mkdir -p $$(@D)
+	+@sha256sum < $(1) > $$@.new
+	+@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+$(foreach input,$(HANDOFF_INPUTS),$(eval $(call handoff_stamp,$(input))))
+
+HANDOFF_SESSION_INPUTS = $(call handoff_input,$(HANDOFF_DEF)) $(call handoff_input,scripts/handoff_views.tcl)
+
 # One OpenROAD session with its log: $(1) names the log, $(2) gives the
 # session's own variables.
 define handoff_session
@@ -48,22 +70,23 @@ define handoff_session
 	  || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; echo "FAIL: $(1) session, see $(HANDOFF_LOGS)/$(1).log"; exit 1; }
 endef
 
-# A copy is made under a temporary name and kept only when it is not empty.
+# A copy of $(1) is made under a temporary name and kept only when it is not
+# empty.
 define handoff_copy
 	mkdir -p $(@D)
-	cp $< $@.partial
-	test -s $@.partial || { echo "FAIL: $< is empty"; rm -f $@.partial; exit 1; }
+	cp $(1) $@.partial
+	test -s $@.partial || { echo "FAIL: $(1) is empty"; rm -f $@.partial; exit 1; }
 	mv $@.partial $@
 endef
 
-$(HANDOFF_GDS): $(HANDOFF_LAYOUT)/6_final_fill.gds
-	$(handoff_copy)
+$(HANDOFF_GDS): $(call handoff_input,$(HANDOFF_FILL_GDS))
+	$(call handoff_copy,$(HANDOFF_FILL_GDS))
 
-$(HANDOFF_LEF): $(HANDOFF_DEF) scripts/handoff_views.tcl
+$(HANDOFF_LEF): $(HANDOFF_SESSION_INPUTS)
 	$(call handoff_session,lef,VIEW=lef)
 	test -s $@
 
-$(HANDOFF_NETLISTS) &: $(HANDOFF_DEF) scripts/handoff_views.tcl
+$(HANDOFF_NETLISTS) &: $(HANDOFF_SESSION_INPUTS)
 	$(call handoff_session,netlist,VIEW=netlist)
 	test -s $(HANDOFF_DIR)/yasp_chip.v
 	test -s $(HANDOFF_DIR)/yasp_chip_pg.v
@@ -72,28 +95,28 @@ $(HANDOFF_NETLISTS) &: $(HANDOFF_DEF) scripts/handoff_views.tcl
 # Liberty loaded. With several corners in one session the fast model can
 # carry the slow corner's clock-to-output and hide hold misses. The shift
 # model has a session of its own too, on the SPEF of its corner.
-$(HANDOFF_DIR)/yasp_chip_func_%.lib $(HANDOFF_DIR)/yasp_chip_%.spef: $(HANDOFF_DEF) flow/yasp_func.sdc scripts/handoff_views.tcl
+$(HANDOFF_DIR)/yasp_chip_func_%.lib $(HANDOFF_DIR)/yasp_chip_%.spef: $(HANDOFF_SESSION_INPUTS) $(call handoff_input,flow/yasp_func.sdc)
 	$(call handoff_session,func_$*,VIEW=timing MODE=func CORNER=$* SDC_FILE=flow/yasp_func.sdc)
 	test -s $(HANDOFF_DIR)/yasp_chip_func_$*.lib
 	test -s $(HANDOFF_DIR)/yasp_chip_$*.spef
 
-$(HANDOFF_DIR)/yasp_chip_shift_%.lib: $(HANDOFF_DIR)/yasp_chip_%.spef $(HANDOFF_DEF) flow/yasp_shift.sdc scripts/handoff_views.tcl
+$(HANDOFF_DIR)/yasp_chip_shift_%.lib: $(HANDOFF_DIR)/yasp_chip_%.spef $(HANDOFF_SESSION_INPUTS) $(call handoff_input,flow/yasp_shift.sdc)
 	$(call handoff_session,shift_$*,VIEW=timing MODE=shift CORNER=$* SDC_FILE=flow/yasp_shift.sdc SPEF_FILE=$<)
 	test -s $@
 
-$(HANDOFF_DIR)/yasp_chip_func.sdc: flow/yasp_func.sdc
-	$(handoff_copy)
+$(HANDOFF_DIR)/yasp_chip_func.sdc: $(call handoff_input,flow/yasp_func.sdc)
+	$(call handoff_copy,flow/yasp_func.sdc)
 
-$(HANDOFF_DIR)/yasp_chip_shift.sdc: flow/yasp_shift.sdc
-	$(handoff_copy)
+$(HANDOFF_DIR)/yasp_chip_shift.sdc: $(call handoff_input,flow/yasp_shift.sdc)
+	$(call handoff_copy,flow/yasp_shift.sdc)
 
-$(HANDOFF_PADS): $(HANDOFF_DEF) scripts/pad_order.py
+$(HANDOFF_PADS): $(call handoff_input,$(HANDOFF_DEF)) $(call handoff_input,scripts/pad_order.py)
 	mkdir -p $(@D)
 	python3 scripts/pad_order.py $(HANDOFF_DEF) $@.partial
 	mv $@.partial $@
 
 # The manifest can be checked with sha256sum -c, which skips its comment lines.
-$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_DEF)
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(call handoff_input,$(HANDOFF_DEF))
 	set -e; \
 	commit=$$(git rev-parse HEAD); \
 	test -z "$$(git status --porcelain)" || commit="$$commit, with uncommitted changes"; \
