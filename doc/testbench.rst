@@ -224,6 +224,24 @@ simulated time (``+watchdog_us`` changes it).
        ends. Since the simulation has no delays, the 6th comes only where
        the two edges coincide (phase 0).
      - interface, write latency
+   * - ``scan_done``
+     - ECO ``scan_done`` only (see below). ``ID`` reads A52x, and bits
+       15:5 of ``IRQ_EN`` and ``IRQ_STATUS`` read 0. SCAN_DONE is set at
+       the end of a stored 64-point scan, and at the end of the next scan
+       under RUN, which is lost because set 0 is being fitted and set 1 is
+       held in read-back (``LOST_SCANS`` 1, OVERRUN). It is set by ABORT of
+       a filling scan at six SCK phases, with ``irq`` from the 6th to the
+       10th edge after the SCK rise, and not by ABORT with no scan running.
+       ``irq`` stays low with SCAN_DONE pending and only the other bits
+       enabled. ``IRQ_EN[4]`` set and cleared, and SCAN_DONE cleared, at
+       the 22 phases of ``write_latency``, each reaching the 5th and the
+       6th edge. Clears of SCAN_DONE landing from E - 1 to E + 3, where E
+       is the edge at which the scan ends: up to E + 1 SCAN_DONE stays set,
+       later it is cleared after one cycle of ``irq``. ``rst_n`` for 100 ns
+       in mid-scan with SCAN_DONE pending and enabled: ``irq`` low,
+       ``IRQ_STATUS`` and ``STATUS`` read 0, nothing is set within 2 us
+       with ``IRQ_EN[4]`` set again, and the next scan sets SCAN_DONE.
+     - interface, SCAN_DONE (ECO)
 
 Rules for dropped points
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,6 +282,11 @@ Where the specification leaves a choice, the bench takes these readings:
 * ``STATUS[4]`` is checked only after a scan's first frame has entered.
 * RW registers are read back only in their defined bits.
 * The position frame ends at the end of its twentieth beat.
+* ABORT ends a filling scan at once, which the bench takes as within the
+  10 core clock edges that a timed write watches after its SCK rise.
+* SCAN_DONE is checked only for scans of two points or more. It is
+  defined by the falling edge of ``STATUS[4]``, and the interface does not
+  say whether ``STATUS[4]`` rises for a scan of one point.
 * Link frames are not sent in the four clock periods after a reset ends.
 * With two lanes a fit frees its set and commits within 16M + 960 core
   cycles of the scan's last position frame, the four-lane bound with the
@@ -403,6 +426,59 @@ row 3 in the resampler stuck low   ``test_mode`` rises. In test mode every histo
                                    pass with it.
 ================================== ============================================================
 
+The SCAN_DONE ECO
+-----------------
+
+Release 1.1 is frozen, so the ECO that adds SCAN_DONE changes a copy of
+the bench. ``eco/scan_done/bench.patch`` adds the ``scan_done`` run, expects
+version 2 in ``ID`` in the ``reset``, ``spi`` and ``capture`` runs, and
+makes the ``spi`` run clear ``IRQ_STATUS`` with 001F, so that SCAN_DONE is
+cleared with the other bits. ``make eco-sources`` applies it to the copy
+in ``build/eco/scan_done/src`` together with the RTL patch. The sign-off
+takes at most twelve runs, so the ECO's design file runs ``write_latency``
+and ``scan_done`` one after the other in the run
+``write_latency_scan_done``, with a chip reset between them, and lists
+twelve runs.
+
+The edge E at which a scan ends is not seen at the pins, so the run takes
+it from ``irq``, which rises at E + 2. A reference scan of two points with
+no ADC traffic, so that its points are dropped at once, gives the distance
+from the end of its last position frame to E. Every later scan ends its
+frame at the middle of a core clock period, like the reference, so that E
+keeps that distance, and the clear is placed to land at the 4th edge after
+its SCK rise, with that rise a quarter or three quarters of a period after
+an edge. On the patched RTL every clear landed where it was planned.
+
+The run was seen to fail once on each of these copies of the patched RTL,
+built with the patched bench in the build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - First message of ``scan_done``
+   * - a clear of bit 4 wins over its set
+     - ``SCAN_DONE cleared at the edge planned as E + 1: irq never rose,
+       so the clear won over the set``
+   * - no SCAN_DONE after ABORT
+     - ``ABORT, SCK rise 0 ps after a core clock edge: irq at edge 0,
+       expected 6 to 10`` (edge 0 means that ``irq`` never rose)
+   * - ``ID`` version still 1
+     - ``ID chip code and version reads a510, expected a520``
+   * - SCAN_DONE reaches ``irq`` a cycle late
+     - ``IRQ_EN[4] set, SCK rise 0 ps after a core clock edge: irq
+       follows at edge 7, expected 5 or 6``
+   * - edge detector of ``STATUS[4]`` not reset
+     - ``IRQ_STATUS reads 0010, expected 0000``, read after the reset in
+       mid-scan
+
+A copy that sets SCAN_DONE a cycle late, at E + 2, and raises ``irq`` at
+E + 3 passes. Its ``irq`` keeps the same distance from the clears, and
+ABORT could place E at the pins only if the interface gave the cycle at
+which ABORT ends a scan. On the patched RTL ``irq`` follows ABORT at the
+7th edge, and at the 8th when the SCK rise meets a core clock edge.
+
 Running it
 ----------
 
@@ -414,7 +490,8 @@ cells and SRAM macros complete the design, with ``FUNCTIONAL`` defined. The
 the chip starts from random register contents. In run ``tb_mut`` the
 eleven runs simulated 8.4 ms and took 19.4 s of processor time together,
 four at a time (``train`` is the longest, 2.2 ms and 5.5 s). The
-``write_latency`` run adds 130 us and 0.4 s (run ``bench_wl``). The bench
+``write_latency`` run adds 130 us and 0.4 s (run ``bench_wl``), and the
+ECO's ``scan_done`` part 370 us and 0.9 s. The bench
 also runs in the team's simulator (see ``tools/``). There ``write_latency``
 gives the same counts at both ends, on the RTL and on the routed netlist
 with the kit's cell models and no delays.
