@@ -4,8 +4,17 @@ design = "design_eco1.json"
 # ECO scan_done on release 1.1: the patched RTL, its synthesized netlist and the ECO's layout
 [files]
 synth = "build/eco/scan_done/synth/yasp_chip.v"
-odb = "build/eco/scan_done/layout/eco_final.odb"
-gds = "build/eco/scan_done/layout/eco_final_fill.gds"
+def = "build/flow/results/ihp-sg13g2/yasp_chip/eco1/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/yasp_chip/eco1/6_final_fill.gds"
+
+# Release 1.1's routed layout is the start. The ECO adds its cones, three
+# flops, repair buffers and fill where cells gave way, and nothing else may
+# move.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/yasp_chip/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the dead gates of the three replaced cones are removed, and the three new flops join the core clock tree"
 
 [[mode]]
 name = "func"
