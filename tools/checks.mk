@@ -1,10 +1,12 @@
 # Four-state check of the control outputs after reset, in Poppy
 
-XPROP_DIR := build/checks/xprop
+XPROP_DIR ?= build/checks/xprop
 XPROP_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 XPROP_ARGS ?=
+XPROP_RTL ?= $(RTL_FILES)
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: check-xprop
 
@@ -25,6 +27,6 @@ check-xprop:
 	  fi; \
 	  echo "$$verdict ($$name)"; \
 	}; \
-	name=rtl; run $(RTL_FILES); \
-	[ -r $(SYNTH_NETLIST) ] || { echo "FAIL: unknown outputs: no netlist $(SYNTH_NETLIST)"; exit 1; }; \
-	name=netlist; run -nospecify $(SYNTH_NETLIST)
+	name=rtl; run $(XPROP_RTL); \
+	[ -r $(XPROP_NETLIST) ] || { echo "FAIL: unknown outputs: no netlist $(XPROP_NETLIST)"; exit 1; }; \
+	name=netlist; run -nospecify $(XPROP_NETLIST)
