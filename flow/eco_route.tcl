@@ -20,7 +20,7 @@ close $list
 global_route -start_incremental
 set changed {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set pins {}
@@ -38,8 +38,23 @@ foreach net [$block getNets] {
     }
   }
 }
+set changed_sorted [lsort $changed]
 puts "ECO: [llength $changed] nets changed pins and are routed again"
 global_route -end_incremental
+
+# The router would otherwise move the wires of untouched nets to make way,
+# clock nets among them, which shifted a clock leaf by 24 ps. Every net
+# whose pins did not change is held while the changed ones are routed.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    if {[lsearch -exact -sorted $changed_sorted [$net getName]] < 0 && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+}
+puts "ECO: [llength $held] untouched nets held in place"
 
 detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
 
@@ -54,6 +69,10 @@ if {$violations > 0} {
   detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
   set violations [check_antennas -report_file $::env(ECO_REPORTS)/eco_antenna.rpt]
   puts "ECO: $violations antenna violations after the repair"
+}
+
+foreach net $held {
+  $net setDoNotTouch 0
 }
 
 # Fill cells go back where they stood unless a new cell covers their place,

@@ -363,6 +363,32 @@ def main():
             out.write(f'  {{{tcl_word(inst)} {patched.master[inst]} {{{pins}}}}}\n')
         out.write('}\n')
 
+    # The frozen cells that feed only the changed pins: the gates that the ECO leaves dead
+    ends = {(inst, pin) for inst, pin, _ in changed}
+    cone = set()
+    stack = [frozen_ends[end] for end in ends]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen or net not in frozen.driver:
+            continue
+        seen.add(net)
+        inst, _ = frozen.driver[net]
+        if frozen.kind(inst) in ('logic', 'buffer', 'tie'):
+            cone.add(inst)
+            stack.extend(other for name, other in frozen.pins[inst].items()
+                         if frozen.directions[frozen.master[inst]][name] != 'OUTPUT')
+    dead = set()
+    grew = True
+    while grew:
+        grew = False
+        for inst in cone - dead:
+            loads = [load for name, net in frozen.pins[inst].items()
+                     if frozen.directions[frozen.master[inst]][name] == 'OUTPUT' for load in frozen.loads[net]]
+            if loads and all(load in ends or load[0] in dead for load in loads):
+                dead.add(inst)
+                grew = True
+
     reused = sorted({value for value in tokens.values() if value.startswith(('old', 'port'))})
     with open(args.report, 'w') as out:
         out.write(f'changed register pins {len(changed)}\n')
@@ -377,6 +403,7 @@ def main():
             masters[patched.master[inst]] += 1
         for master, count in sorted(masters.items()):
             out.write(f'  {master} {count}\n')
+        out.write(f'frozen cells that feed only the changed pins {len(dead)} (of a fan-in of {len(cone)} gates)\n')
         out.write(f'signals taken from the layout {len(reused)}\n')
         for value in reused:
             out.write(f'  {value}\n')

@@ -9,12 +9,121 @@ gds = "build/flow/results/ihp-sg13g2/yasp_chip/eco1/6_final_fill.gds"
 
 # Release 1.1's routed layout is the start. The ECO adds its cones, three
 # flops, repair buffers and fill where cells gave way, and nothing else may
-# move.
+# move. The except list is generated: scripts/eco_frozen_except.py writes
+# it from the ECO's change list (the dead gates removed and the new flops).
 [frozen]
 start = "build/flow/results/ihp-sg13g2/yasp_chip/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = [
+  "_071939_",
+  "_071940_",
+  "_071941_",
+  "_071943_",
+  "_071944_",
+  "_071945_",
+  "_071946_",
+  "_071947_",
+  "_071948_",
+  "_071949_",
+  "_071950_",
+  "_071952_",
+  "_071953_",
+  "_071954_",
+  "_071955_",
+  "_071956_",
+  "_071957_",
+  "_071958_",
+  "_071959_",
+  "_071960_",
+  "_071961_",
+  "_071962_",
+  "_071963_",
+  "_071964_",
+  "_071966_",
+  "_071967_",
+  "_071968_",
+  "_071969_",
+  "_071970_",
+  "_071971_",
+  "_071973_",
+  "_071976_",
+  "_071979_",
+  "_071983_",
+  "_071986_",
+  "_071987_",
+  "_071989_",
+  "_071992_",
+  "_071995_",
+  "_072000_",
+  "_072001_",
+  "_072004_",
+  "_072006_",
+  "_072009_",
+  "_072011_",
+  "_072012_",
+  "_072015_",
+  "_072018_",
+  "_072021_",
+  "_072024_",
+  "_072025_",
+  "_072026_",
+  "_072027_",
+  "_072030_",
+  "_072033_",
+  "_072041_",
+  "_072042_",
+  "_072043_",
+  "_072045_",
+  "_072046_",
+  "_072047_",
+  "_072048_",
+  "_072049_",
+  "_072050_",
+  "_072051_",
+  "_072053_",
+  "_072054_",
+  "_072055_",
+  "_072056_",
+  "_072057_",
+  "_072058_",
+  "_072060_",
+  "_072061_",
+  "_072062_",
+  "_072067_",
+  "_072068_",
+  "_072069_",
+  "_072070_",
+  "_072071_",
+  "_072072_",
+  "_074456_",
+  "rebuffer11094",
+  "rebuffer12308",
+  "rebuffer14692",
+  "u_core.u_regs.irq_en_q[4]$_DFFE_PN0P_",
+  "u_core.u_regs.irq_status_q[4]$_DFF_PN0_",
+  "u_core.u_regs.scan_running_q$_DFF_PN0_",
+]
 reason = "the dead gates of the three replaced cones are removed, and the three new flops join the core clock tree"
+
+# Bounds from the cone report (runs/eco_01_scan_done.rst): the patch copies
+# 129 gates and adds 3 flops, and each new cell may bring one repair buffer;
+# 107 gates of the frozen netlist feed only the three changed pins; the patch
+# touches 318 nets, and the router may move as many again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 264
+
+[[goal]]
+figure = "cells_removed"
+max = 107
+
+[[goal]]
+figure = "nets_rerouted"
+max = 636
 
 [[mode]]
 name = "func"
