@@ -40,8 +40,8 @@ signoff: gds eco-gds
 checks-eco: eco-gds
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
-# CI: the sources, the lane check, the flow through global placement, the placed netlist against the RTL and the
-# early sign-off of the placed DEF. Further checks join through CI_CHECKS.
+# CI: the sources, the lane check, the flow through global placement, the placed netlist against the RTL, the
+# early sign-off of the placed DEF, and the ECO's sources and early sign-off. Further checks join through CI_CHECKS.
 ci: ci-sources check-lanes layout-place check-placed layout-check equiv-placed ci-early ci-eco $(CI_CHECKS)
 
 ci-sources:
@@ -60,9 +60,9 @@ ci-eco: eco-synth
 	signoff run $(ECO_CONFIG) -j 8 --only lock,design,bench --out build/signoff/ci_eco
 	signoff run $(ECO_CONFIG) -j 4 --early $(ECO_SYNTH_NETLIST) --out build/signoff/early_eco
 
-# the pad table of doc/pad_order.rst, from the routed layout
-pad-table: gds
-	python3 scripts/pad_order.py $(LAYOUT_RESULTS)/6_final.def doc/pad_table.rst
+# the pad table of doc/pad_order.rst, from the layout of the latest release
+pad-table: eco-layout
+	python3 scripts/pad_order.py $(ECO_RESULTS)/6_final.def doc/pad_table.rst
 
 clean: layout-clean equiv-clean synth-clean
 	rm -rf build/signoff

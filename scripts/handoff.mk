@@ -3,7 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
-HANDOFF_LAYOUT ?= build/flow/results/ihp-sg13g2/yasp_chip/base
+# The hand-off is the layout of the latest release, the ECO scan_done on release 1.1.
+HANDOFF_LAYOUT ?= build/flow/results/ihp-sg13g2/yasp_chip/eco1
 HANDOFF_TIMEOUT ?= 1800
 HANDOFF_CORNERS := slow typ fast
 
