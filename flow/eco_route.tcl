@@ -56,17 +56,19 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $held] untouched nets held in place"
 
-detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
+# The router's own antenna cure bridged a held clock net, so antennas are
+# checked and repaired as a step of their own.
+detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -skip_antennas -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
 
 # Antennas: a repair is routed again, and the count is taken once more.
-set violations [check_antennas -report_file $::env(ECO_REPORTS)/eco_antenna.rpt]
+set violations [check_antennas -verbose -report_file $::env(ECO_REPORTS)/eco_antenna_routed.rpt]
 puts "ECO: $violations antenna violations after routing"
 if {$violations > 0} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental
-  detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
+  detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -skip_antennas -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
   set violations [check_antennas -report_file $::env(ECO_REPORTS)/eco_antenna.rpt]
   puts "ECO: $violations antenna violations after the repair"
 }
