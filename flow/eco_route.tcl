@@ -42,9 +42,10 @@ set changed_sorted [lsort $changed]
 puts "ECO: [llength $changed] nets changed pins and are routed again"
 global_route -end_incremental
 
-# The router would otherwise move the wires of untouched nets to make way,
-# clock nets among them, which shifted a clock leaf by 24 ps. Every net
-# whose pins did not change is held while the changed ones are routed.
+# Every net whose pins did not change is held while the changed ones are
+# routed. The router still moves some held wires to make way (112 nets in
+# this ECO, six clock nets among them), with or without the hold and with
+# the clock nets routed first (runs/eco_01_scan_done.rst).
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -56,8 +57,8 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $held] untouched nets held in place"
 
-# The router's own antenna cure bridged a held clock net, so antennas are
-# checked and repaired as a step of their own.
+# Antennas are checked and repaired as a step of their own, without the
+# margin that would send untouched nets near the limit to the repair.
 detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -skip_antennas -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
 
 # Antennas: a repair is routed again, and the count is taken once more.
