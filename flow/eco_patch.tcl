@@ -65,11 +65,13 @@ foreach net [$block getNets] {
 }
 close $list
 
-# new registers, as scan flops with the names of the patched netlist
+# new registers, as scan flops with the names of the patched netlist, and
+# their outputs on nets of the patched netlist's names, as the other
+# registers' outputs are
 set new_cells {}
 set driver_net [dict create]
 foreach item $eco_new_registers {
-  lassign $item name master pins
+  lassign $item name master pins output
   if {[eco_inst $name] ne "NULL"} {
     utl::error FLW 70 "New register $name is in the start database already."
   }
@@ -78,7 +80,7 @@ foreach item $eco_new_registers {
     utl::error FLW 71 "Register $name ($master) has no scan twin."
   }
   set inst [odb::dbInst_create $block $scan_master [string map {[ \\[ ] \\]} $name]]
-  set net [odb::dbNet_create $block "${prefix}[regsub {\$.*$} $name {}]"]
+  set net [odb::dbNet_create $block [string map {[ \\[ ] \\]} $output]]
   [$inst findITerm Q] connect $net
   dict set driver_net "new $name/Q" $net
   lappend new_cells [list $inst $pins]
@@ -409,24 +411,18 @@ foreach item $new_cells {
   $best_next disconnect
   [$inst findITerm SCD] connect $scan_net
   $best_next connect [[$inst findITerm Q] getNet]
-  # The scan enable comes from the nearest net of the enable tree with room
-  # among those of the flops on the same leaves. The tree is held against
-  # repair, so its hold is lifted for the new pin.
+  # The scan enable comes from the nearest net with room that feeds the scan
+  # enable of other scan flops. The clock gates' and muxes' SCE and S pins
+  # carry test_mode, not scan_en, so only scan flops count. The tree is held
+  # against repair, so its hold is lifted for the new pin.
   set enables {}
-  foreach iterm [concat $flops $others] {
-    set term [[$iterm getInst] findITerm SCE]
-    if {$term ne "NULL" && [$term getNet] ne "NULL" && [$term getNet] ni $enables && \
-        [llength [eco_loads [$term getNet]]] < $max_fanout} {
-      lappend enables [$term getNet]
+  foreach other [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$other getMaster] getName]] || $other eq $inst} {
+      continue
     }
-  }
-  if {![llength $enables]} {
-    foreach other [$block getInsts] {
-      set term [$other findITerm SCE]
-      if {$term ne "NULL" && [$term getNet] ne "NULL" && [$term getNet] ni $enables && \
-          [llength [eco_loads [$term getNet]]] < $max_fanout} {
-        lappend enables [$term getNet]
-      }
+    set term [$other findITerm SCE]
+    if {[$term getNet] ne "NULL" && [$term getNet] ni $enables && [llength [eco_loads [$term getNet]]] < $max_fanout} {
+      lappend enables [$term getNet]
     }
   }
   if {![llength $enables]} {
@@ -459,7 +455,7 @@ while {[llength $candidates]} {
   }
   if {$driver ne "NULL"} {
     set master [[$driver getMaster] getName]
-    if {[$driver isDoNotTouch] || [string match sg13g2_*df* $master] || [string match sg13g2_dl* $master] || \
+    if {[$driver isDoNotTouch] || [string match sg13g2_*df* $master] || [regexp {^sg13g2_dl(?!ygate)} $master] || \
         [string match *gcp* $master] || [[$driver getMaster] isBlock] || [[$driver getMaster] isPad]} {
       continue
     }

@@ -10,17 +10,26 @@ from collections import defaultdict
 
 sys.setrecursionlimit(200000)
 
-INSTANCE = re.compile(r'^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$')
-CONNECTION = re.compile(r'\.(\w+)\((.*?)\)\s*,?\s*$')
+INSTANCE = re.compile(r'^(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$', re.S)
+CONNECTION = re.compile(r'\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)')
 PORT = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;')
 
 
 def plain(name):
-    """A Verilog name as the layout database spells it."""
+    """A Verilog name without its escape."""
     name = name.strip()
     if name.startswith('\\'):
         return name[1:]
     return name
+
+
+def net_name(text):
+    """A net as written: a name, or an escaped name with a bit select after it."""
+    text = text.strip()
+    match = re.match(r'^\\(\S+)\s+(\[\d+\])$', text)
+    if match:
+        return match.group(1) + match.group(2)
+    return plain(text)
 
 
 def read_lef_directions(files):
@@ -53,11 +62,13 @@ class Netlist:
         self.loads = defaultdict(list)
         self.inputs = set()
         self.directions = directions
-        current = None
         with open(path) as text:
-            for line in text:
-                match = PORT.match(line)
-                if match and match.group(1) == 'input':
+            statements = text.read().split(';')
+        for statement in statements:
+            statement = statement.strip()
+            match = PORT.match(statement + ';')
+            if match:
+                if match.group(1) == 'input':
                     name = plain(match.group(4))
                     if match.group(2) is not None:
                         high, low = int(match.group(2)), int(match.group(3))
@@ -65,26 +76,21 @@ class Netlist:
                             self.inputs.add(f'{name}[{bit}]')
                     else:
                         self.inputs.add(name)
-                    continue
-                match = INSTANCE.match(line)
-                if match and not line.lstrip().startswith(('module', 'wire', 'input', 'output')):
-                    current = plain(match.group(2))
-                    self.master[current] = match.group(1)
-                    self.pins[current] = {}
-                    continue
-                if current is None:
-                    continue
-                match = CONNECTION.search(line)
-                if match:
-                    net = match.group(2).strip()
-                    if net.startswith('{'):
-                        bits = [plain(bit) for bit in net.strip('{} ').split(',')]
-                        for index, bit in enumerate(reversed(bits)):
-                            self.pins[current][f'{match.group(1)}[{index}]'] = bit
-                    elif net:
-                        self.pins[current][match.group(1)] = plain(net)
-                if line.rstrip().endswith(');'):
-                    current = None
+                continue
+            match = INSTANCE.match(statement)
+            if not match or match.group(1) in ('module', 'wire', 'input', 'output', 'inout', 'assign'):
+                continue
+            inst = plain(match.group(2))
+            self.master[inst] = match.group(1)
+            self.pins[inst] = {}
+            for pin, net in CONNECTION.findall(match.group(3)):
+                net = net.strip()
+                if net.startswith('{'):
+                    bits = [plain(bit) for bit in net.strip('{} ').split(',')]
+                    for index, bit in enumerate(reversed(bits)):
+                        self.pins[inst][f'{pin}[{index}]'] = bit
+                elif net:
+                    self.pins[inst][pin] = net_name(net)
         for inst, pins in self.pins.items():
             table = directions.get(self.master[inst])
             if table is None:
@@ -104,7 +110,7 @@ class Netlist:
         master = self.master[inst]
         if master.startswith('RM_') or 'IOPad' in master or master.startswith('bondpad'):
             return 'macro'
-        if re.match(r'sg13g2_s?df|sg13g2_dl', master):
+        if re.match(r'sg13g2_s?df|sg13g2_dl(?!ygate)', master):
             return 'register'
         if 'gcp' in master:
             return 'gate'
@@ -171,6 +177,10 @@ class Signatures:
                 stack.pop()
                 continue
             inst, pin = self.source(top)
+            if inst is None and pin in ("1'b0", "1'b1"):
+                self.memo[top] = self.mask if pin == "1'b1" else 0
+                stack.pop()
+                continue
             if inst is None:
                 self.memo[top] = self.random('input ' + pin)
                 stack.pop()
@@ -217,20 +227,6 @@ def endpoints(netlist):
     return table
 
 
-def read_layout_instances(path):
-    """Instance names of a netlist that the layout wrote, whose first connection shares the instance's line."""
-    names = set()
-    pattern = re.compile(r'^\s*(sg13g2_\w+|RM_\w+|bondpad\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
-    with open(path) as text:
-        for line in text:
-            match = pattern.match(line)
-            if match:
-                names.add(plain(match.group(2)))
-    if not names:
-        raise SystemExit(f'no instance read from {path}')
-    return names
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--frozen', required=True, help='netlist that the frozen layout was built from')
@@ -239,6 +235,8 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--liberty', required=True, help="the cells' Liberty, for their functions")
     parser.add_argument('--patterns', type=int, default=16384)
+    parser.add_argument('--share-gates', action='store_true',
+                        help="take signals from the layout's gates too, not only from registers, macros and ports")
     parser.add_argument('--tcl', required=True, help='the patch, as Tcl lists for the layout script')
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -246,24 +244,29 @@ def main():
     directions = read_lef_directions(args.lef)
     frozen = Netlist(args.frozen, directions)
     patched = Netlist(args.patched, directions)
-    layout = read_layout_instances(args.layout)
+    built = Netlist(args.layout, directions)
+    layout = set(built.pins)
     functions = read_liberty_functions(args.liberty)
+    built_cones = Signatures(built, functions, args.patterns)
     frozen_cones = Signatures(frozen, functions, args.patterns)
     patched_cones = Signatures(patched, functions, args.patterns)
 
-    # the frozen netlist's signals, by value, where the layout still has their driver
+    # The layout's own signals, by value. Its repair has resized, buffered
+    # and rebuilt logic since synthesis, so the gates of the frozen netlist
+    # are no guide to what a net of the layout carries.
     reusable = {}
-    for net in frozen.driver:
-        inst, pin = frozen_cones.source(net)
-        if inst is None or inst not in layout:
+    for net in built.driver:
+        inst, pin = built_cones.source(net)
+        if inst is None:
             continue
-        value = frozen_cones.value(net)
-        if not frozen_cones.plain_value(value):
+        value = built_cones.value(net)
+        if not built_cones.plain_value(value):
             reusable.setdefault(value, (inst, pin))
-    for name in frozen.inputs:
-        reusable.setdefault(frozen_cones.value(name), ('port', name))
+    for name in built.inputs:
+        reusable.setdefault(built_cones.value(name), ('port', name))
 
     frozen_ends = endpoints(frozen)
+    built_ends = endpoints(built)
     patched_ends = endpoints(patched)
     removed = sorted(set(frozen_ends) - set(patched_ends))
     if removed:
@@ -279,8 +282,15 @@ def main():
             continue
         if inst not in layout:
             raise SystemExit(f'patched register {inst} is not in the layout')
+        if (inst, pin) not in built_ends:
+            raise SystemExit(f'pin {inst}/{pin} of the patched netlist is not connected in the layout')
         value = patched_cones.value(net)
-        if value != frozen_cones.value(frozen_ends[(inst, pin)]):
+        # A pin that the layout drives otherwise than synthesis did (the scan
+        # outputs) is judged against the frozen netlist.
+        reference = built_cones.value(built_ends[(inst, pin)])
+        if (inst, pin) in frozen_ends and reference != frozen_cones.value(frozen_ends[(inst, pin)]):
+            reference = frozen_cones.value(frozen_ends[(inst, pin)])
+        if value != reference:
             if pin in ('CLK', 'RESET_B') and patched.kind(inst) == 'register':
                 raise SystemExit(f'the patch changes the {pin} of {inst}, which this script does not handle')
             changed.append((inst, pin, net))
@@ -297,15 +307,24 @@ def main():
         inst, pin = patched_cones.source(net)
         if inst in new_registers:
             value = f'new {plain(inst)}/{pin}'
+        elif inst is None:
+            if pin not in built.inputs:
+                raise SystemExit(f'input {pin} of the patched netlist is not in the layout')
+            value = f'port {pin}'
+        elif patched.kind(inst) in ('register', 'macro', 'gate'):
+            if inst not in layout:
+                raise SystemExit(f'patched register {inst} is not in the layout')
+            value = f'old {inst}/{pin}'
         else:
-            value = patched_cones.value(net)
-            found = None if patched_cones.plain_value(value) else reusable.get(value)
+            # With --share-gates a gate's output is taken from the layout where
+            # a net there carries the same values; otherwise the gate is copied.
+            found = None
+            if args.share_gates:
+                signature = patched_cones.value(net)
+                if not patched_cones.plain_value(signature):
+                    found = reusable.get(signature)
             if found is not None:
                 value = f'old {found[0]}/{found[1]}' if found[0] != 'port' else f'port {found[1]}'
-            elif inst is None:
-                raise SystemExit(f'input {pin} of the patched netlist is not in the frozen one')
-            elif patched.kind(inst) in ('register', 'macro', 'gate'):
-                raise SystemExit(f'patched register {inst} is not in the layout')
             else:
                 if inst not in copied:
                     copied[inst] = None
@@ -356,35 +375,36 @@ def main():
         out.write('}\nset eco_new_registers {\n')
         for inst in new_registers:
             pins = ' '.join(f'{pin} {tcl_word(value)}' for pin, value in new_register_pins[inst])
-            out.write(f'  {{{tcl_word(inst)} {patched.master[inst]} {{{pins}}}}}\n')
+            output = patched.pins[inst]['Q']
+            out.write(f'  {{{tcl_word(inst)} {patched.master[inst]} {{{pins}}} {tcl_word(output)}}}\n')
         out.write('}\nset eco_new_cells {\n')
         for inst in order:
             pins = ' '.join(f'{pin} {tcl_word(value)}' for pin, value in copied[inst])
             out.write(f'  {{{tcl_word(inst)} {patched.master[inst]} {{{pins}}}}}\n')
         out.write('}\n')
 
-    # The frozen cells that feed only the changed pins: the gates that the ECO leaves dead
+    # The layout's cells that feed only the changed pins: the gates that the ECO leaves dead
     ends = {(inst, pin) for inst, pin, _ in changed}
     cone = set()
-    stack = [frozen_ends[end] for end in ends]
+    stack = [built_ends[end] for end in ends]
     seen = set()
     while stack:
         net = stack.pop()
-        if net in seen or net not in frozen.driver:
+        if net in seen or net not in built.driver:
             continue
         seen.add(net)
-        inst, _ = frozen.driver[net]
-        if frozen.kind(inst) in ('logic', 'buffer', 'tie'):
+        inst, _ = built.driver[net]
+        if built.kind(inst) in ('logic', 'buffer', 'tie'):
             cone.add(inst)
-            stack.extend(other for name, other in frozen.pins[inst].items()
-                         if frozen.directions[frozen.master[inst]][name] != 'OUTPUT')
+            stack.extend(other for name, other in built.pins[inst].items()
+                         if built.directions[built.master[inst]][name] != 'OUTPUT')
     dead = set()
     grew = True
     while grew:
         grew = False
         for inst in cone - dead:
-            loads = [load for name, net in frozen.pins[inst].items()
-                     if frozen.directions[frozen.master[inst]][name] == 'OUTPUT' for load in frozen.loads[net]]
+            loads = [load for name, net in built.pins[inst].items()
+                     if built.directions[built.master[inst]][name] == 'OUTPUT' for load in built.loads[net]]
             if loads and all(load in ends or load[0] in dead for load in loads):
                 dead.add(inst)
                 grew = True
@@ -403,7 +423,9 @@ def main():
             masters[patched.master[inst]] += 1
         for master, count in sorted(masters.items()):
             out.write(f'  {master} {count}\n')
-        out.write(f'frozen cells that feed only the changed pins {len(dead)} (of a fan-in of {len(cone)} gates)\n')
+        out.write(f'layout cells that feed only the changed pins {len(dead)} (of a fan-in of {len(cone)} gates)\n')
+        out.write(f'nets that the patch touches {len(order) + len(new_registers) + len(reused) + 4 * len(changed) + 4 * len(new_registers)}'
+                  f' (new outputs, signals taken, and per changed pin or new flop four more: old net, scan, enable, clock or reset)\n')
         out.write(f'signals taken from the layout {len(reused)}\n')
         for value in reused:
             out.write(f'  {value}\n')

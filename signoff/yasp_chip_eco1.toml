@@ -15,9 +15,30 @@ gds = "build/flow/results/ihp-sg13g2/yasp_chip/eco1/6_final_fill.gds"
 start = "build/flow/results/ihp-sg13g2/yasp_chip/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  "_071919_",
+  "_071920_",
+  "_071921_",
+  "_071922_",
+  "_071923_",
+  "_071924_",
+  "_071925_",
+  "_071926_",
+  "_071927_",
+  "_071928_",
+  "_071929_",
+  "_071930_",
+  "_071931_",
+  "_071932_",
+  "_071933_",
+  "_071934_",
+  "_071935_",
+  "_071936_",
+  "_071937_",
+  "_071938_",
   "_071939_",
   "_071940_",
   "_071941_",
+  "_071942_",
   "_071943_",
   "_071944_",
   "_071945_",
@@ -26,6 +47,7 @@ except = [
   "_071948_",
   "_071949_",
   "_071950_",
+  "_071951_",
   "_071952_",
   "_071953_",
   "_071954_",
@@ -45,6 +67,7 @@ except = [
   "_071969_",
   "_071970_",
   "_071971_",
+  "_071972_",
   "_071973_",
   "_071976_",
   "_071979_",
@@ -80,6 +103,7 @@ except = [
   "_072049_",
   "_072050_",
   "_072051_",
+  "_072052_",
   "_072053_",
   "_072054_",
   "_072055_",
@@ -95,6 +119,8 @@ except = [
   "_072070_",
   "_072071_",
   "_072072_",
+  "_074454_",
+  "_074455_",
   "_074456_",
   "rebuffer11094",
   "rebuffer12308",
@@ -105,25 +131,26 @@ except = [
 ]
 reason = "the dead gates of the three replaced cones are removed, and the three new flops join the core clock tree"
 
-# Bounds from the cone report (runs/eco_01_scan_done.rst): the patch copies
-# 129 gates and adds 3 flops, and each new cell may bring one repair buffer;
-# 107 gates of the frozen netlist feed only the three changed pins; the patch
-# touches 318 nets, and the router may move as many again.
+# Bounds from the cone report (runs/eco_01_scan_done.rst), which the cones
+# step writes before any layout step runs: the patch copies 302 gates and adds 3
+# flops, and each new cell may bring one repair buffer; 110 cells of the
+# layout feed only the three changed pins; the patch touches 493 nets, and
+# the router may move as many again.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 264
+max = 610
 
 [[goal]]
 figure = "cells_removed"
-max = 107
+max = 110
 
 [[goal]]
 figure = "nets_rerouted"
-max = 636
+max = 986
 
 [[mode]]
 name = "func"
