@@ -15,3 +15,19 @@ yasp_chip,setup_slack_ns,0.826708
 yasp_chip,synth_cells,47903
 yasp_chip,timed_endpoints,49390
 yasp_chip,wire_length_um,3.71155e+06
+yasp_chip_eco1,bench_fit_lanes,2
+yasp_chip_eco1,bench_result_cycles,9008
+yasp_chip_eco1,cell_area_um2,1.21644e+06
+yasp_chip_eco1,core_area_um2,3.4027e+06
+yasp_chip_eco1,die_area_um2,6.61004e+06
+yasp_chip_eco1,excepted_endpoints,8991
+yasp_chip_eco1,exceptions,18
+yasp_chip_eco1,hold_slack_ns,0.035317
+yasp_chip_eco1,max_delays_ns,58.695
+yasp_chip_eco1,period_ns,8.695
+yasp_chip_eco1,power_mw,42.2499
+yasp_chip_eco1,result_latency_margin,-992
+yasp_chip_eco1,setup_slack_ns,0.395953
+yasp_chip_eco1,synth_cells,48065
+yasp_chip_eco1,timed_endpoints,49409
+yasp_chip_eco1,wire_length_um,3.7526e+06
