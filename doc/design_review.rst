@@ -276,3 +276,66 @@ Findings from release 1.0
        after the SCK edge that completes the write.
      - bench run ``write_latency``, with the SCK phase swept over a core
        cycle; it catches the ``IRQ_EN`` write mutant
+
+ECO scan_done
+-------------
+
+The interrupt that the ECO adds (``IRQ_STATUS.SCAN_DONE``, ``IRQ_EN`` bit 4,
+``ID`` version 2) was worked through the same way, case by case, from the
+interface and the patch alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D9
+     - A host clears SCAN_DONE with a W1C write whose effect lands in the
+       cycle in which the scan ends. If the clear won, the end of that scan
+       would be lost and the host would wait for an interrupt that never
+       comes.
+     - high
+     - The set wins over the clear, as for the other bits: the register
+       takes ``(status & ~clear) | set``.
+     - bench run ``write_latency_scan_done`` (its ``scan_done`` part): ten
+       clears placed from E - 1 to E + 3 around the scan's end E; seen to
+       fail on a copy where the clear wins
+   * - D10
+     - ``CTRL.ABORT`` ends a filling scan. A rule on the stored result
+       alone would never set SCAN_DONE for it, and the stage would wait.
+     - medium
+     - SCAN_DONE is set on the falling edge of ``STATUS[4]``, which an
+       abort causes as a normal end does. An abort with no scan running
+       sets nothing.
+     - the same run, ABORT at six SCK phases and with no scan running;
+       seen to fail on a copy without the set on abort
+   * - D11
+     - A scan lost for want of a free set stores no points and commits no
+       result, so a rule on the stored result would again miss its end.
+     - medium
+     - The falling edge of ``STATUS[4]`` counts for a lost scan too, since
+       ``STATUS[4]`` covers lost scans (the STATUS row of the register
+       description in the interface).
+     - the same run: a scan under RUN that is lost while set 0 is fitted
+       and set 1 is held, with ``LOST_SCANS`` 1 and OVERRUN set
+   * - D12
+     - A chip reset in mid-scan drops ``STATUS[4]``. If the edge detector
+       kept its old value, the first cycle after reset would set
+       SCAN_DONE and raise ``irq`` once ``IRQ_EN[4]`` is set.
+     - medium
+     - The detector's flop is reset with the status bits, so the reset
+       sets nothing.
+     - the same run: reset in mid-scan with SCAN_DONE pending and enabled;
+       seen to fail on a copy whose detector is not reset
+   * - D13
+     - A scan of one point starts and ends in the same cycle, so
+       ``STATUS[4]`` never reads 1 and SCAN_DONE is not set for it.
+     - low
+     - None in the ECO. The interface states it, and a host that runs
+       one-point scans polls ``STATUS`` or waits for FIT_DONE.
+     - stated in ``doc/interface.rst``; the bench checks scans of two
+       points and more only

@@ -190,3 +190,18 @@ entries (``ATAN[15]`` rounds to 0). The phase index drops the five low
 bits of the phase, so a stage speed that moves a whole number of table
 steps per point can bias the phase by up to half a table step (16 LSB).
 Real scans, and the generated ones, have enough jitter to avoid it.
+
+Registers of version 2
+----------------------
+
+The ECO ``scan_done`` patches a copy of the model (``eco/scan_done/model.patch``)
+with the register rules that its interrupt needs: ``chip_id`` gives the
+``ID`` value for a lane count and a version, ``irq_bits`` the implemented
+interrupt bits, ``scan_done`` the falling edge of ``STATUS[4]``,
+``irq_status_next`` the W1C update in which a hardware set wins over a
+clear, and ``irq_level`` the OR of status and enable. ``InterruptRegisters``
+steps them once per core cycle, with ``irq`` one edge behind the status.
+The patched self-test adds the check ``registers`` (SCAN_DONE at E + 1 and
+``irq`` at E + 2 after ``STATUS[4]`` falls at E, a clear at E + 1 losing to
+the set, the version-1 masking and a reset in mid-scan), whose wrong input
+lets the clear win. The frozen model in ``model/`` stays at version 1.
