@@ -9,6 +9,30 @@ models at the pins for both modes, parasitics, the netlist, the
 constraints of both modes and the pad order. The chip is not signed off.
 The open items stand in ``signoff/pending`` and the README gives the state.
 
+The hand-off is release 1.2: release 1.1's layout with the ECO
+``scan_done``, which adds the SCAN_DONE interrupt and reads version 2 in
+``ID``. ``HANDOFF_LAYOUT`` defaults to that layout.
+
+What changes from release 1.1
+-----------------------------
+
+======================= ==========================================================================
+View or pin             Change
+======================= ==========================================================================
+pins, pads, outline     none: the pad ring, the pin shapes and order, the die and the core are
+                        release 1.1's (the sign-off's ``frozen`` check)
+``ID`` register         reads 0xA522 (version 2) where release 1.1 read 0xA512
+``irq``                 can also rise when a scan ends, with ``IRQ_EN[4]`` set
+                        (``doc/interface.rst``, section Interrupt)
+scan chains             chain 1 holds three more flops and shifts 2,676 cycles (table below)
+GDS, netlists, SPEF     318 cells added in the register file and SPI read path, 110 removed,
+                        928 nets with new wires; every other cell stands where it stood
+timing models           written again from the ECO's layout
+======================= ==========================================================================
+
+A host that runs release 1.1 parts and release 1.2 parts tells them apart by
+``ID`` bits 7:4 and uses SCAN_DONE only on version 2.
+
 Views
 -----
 
@@ -130,14 +154,16 @@ scan shift check give:
 Chain Flops  Lockup latches Shift length, cycles
 ===== ====== ============== ====================
 0     2,672  0              2,672
-1     2,672  4              2,672
-2     2,672  5              2,674
-3     2,673  3              2,673
+1     2,675  4              2,676
+2     2,672  5              2,673
+3     2,673  5              2,675
 ===== ====== ============== ====================
 
-A tester must use the shift lengths, not the flop counts. Chain 2 holds two
-runs of falling-edge capture flops, and each costs one cycle more (the
-document "Layout checks", section Scan shift). In functional mode
+A tester must use the shift lengths, not the flop counts. A run of
+falling-edge capture flops inside a chain costs one cycle more (the
+document "Layout checks", section Scan shift). Release 1.2 put its three new
+flops into chain 1, which grew by three from release 1.1's 2,672 flops and
+2,673 cycles. In functional mode
 ``scan_out`` carries the ends of the chains and means nothing.
 
 Both SDCs make their clocks propagated only when the Tcl variable
