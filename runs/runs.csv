@@ -22,3 +22,5 @@ signoff_06,6545758,signoff,0.835,0.000,0.046,19,0,1134943,57375,"whole run: 28 p
 release_1_0,3bcc684,signoff,0.649,0.000,0.091,22,0,1156250,59976,"fresh worktree, empty build, --record: SIGNOFF OPEN, 28 pass, mutants open (24 of 30); own checks pass but core_clk skew in shift mode 0.688 ns; Activ 43.3 %, GatPoly 24.8 %"
 layout_13_core_clock,b5103e8,route,0.827,0.000,0.044,22,0,1214686,65479,"tree evened out on a first global route, shift legs, SRAM lead 0.05 ns, routed slew repair, hold margin 0.2 ns: core_clk skew slow func 0.573 -> 0.283 ns, shift 0.688 -> 0.426 ns; seven attempts in the record"
 release_1_1,b5103e8,signoff,0.827,0.000,0.044,22,0,1214686,65479,"fresh worktree, empty build, --record: SIGNOFF OPEN, 28 pass, mutants open (24 of 30, control 18 of 20); all six own checks pass; hold at fast 44 ps (shift)"
+eco_01_scan_done,19b2641,eco-route,0.396,0.000,0.035,n/a,0,1216400,65687,"ECO scan_done on release 1.1's routed database: 3 changed register pins and 3 new flops, 302 gates copied, 110 removed, 626 nets rerouted by pins (928 by the sign-off); frozen and goals pass; equivalence failed three times before the cones were copied whole (record)"
+release_1_2,19b2641,signoff,0.396,0.000,0.035,22,0,1216400,65687,"fresh worktree, empty build, --record, both levels: release 1.1 SIGNOFF OPEN 28 pass (DEF 987da379 again), ECO SIGNOFF OPEN 29 pass; mutants open at both; all own checks pass on both layouts; hold at fast 35 ps"
