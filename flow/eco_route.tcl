@@ -43,9 +43,9 @@ puts "ECO: [llength $changed] nets changed pins and are routed again"
 global_route -end_incremental
 
 # Every net whose pins did not change is held while the changed ones are
-# routed. The router still moves some held wires to make way (112 nets in
-# this ECO, six clock nets among them), with or without the hold and with
-# the clock nets routed first (runs/eco_01_scan_done.rst).
+# routed. The router still moves some held wires to make way, clock nets
+# among them, with or without the hold and with the clock nets routed
+# first (runs/eco_01_scan_done.rst).
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {

@@ -132,10 +132,13 @@ What failed on the way
   misses that the sign-off does not see (setup -0.46 ns at
   ``u_adc_rx_a.capture_rise_q[6]``) and padded them with 106 hold buffers.
   One corner per step and the link capture flops left out followed.
-* The router moved wires of 112 nets whose pins had not changed, six clock
+* On an earlier version of the patch the router moved wires of 112 nets
+  whose pins had not changed, six clock
   nets among them (``clknet_7_6_0`` went from Metal5 down to Metal3 in
   four places), with the held nets under ``dont_touch``, without the
-  hold, and with the clock nets routed first: the same 112 each time.
+  hold, and with the clock nets routed first: the same 112 each time. On
+  the final patch the sign-off counts 928 rerouted nets against the 626
+  whose pins changed.
   Judged by the sign-off, the hold slack of ``u_set0_ord1``'s data input
   from ``u_resampler.words_q[57]`` fell from 0.054 to 0.030 ns in that
   layout, and reads 0.035 ns in the final one.
