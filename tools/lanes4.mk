@@ -1,0 +1,72 @@
+# Four-lane derivative yasp_chip_lanes4: release 1.2's sources (the copy of eco/scan_done) with the derivative's
+# own patches, synthesized with the frozen synthesis script and laid out as flow variant lanes4
+
+LANES4_ROOT := build/lanes4
+LANES4_SRC := $(LANES4_ROOT)/src
+LANES4_PATCHES := derivative/lanes4/rtl.patch
+LANES4_SYNTH_DIR := $(LANES4_ROOT)/synth
+LANES4_SYNTH_NETLIST := $(LANES4_SYNTH_DIR)/yasp_chip.v
+LANES4_RTL_FILES = $(addprefix $(LANES4_SRC)/,$(RTL_FILES))
+LANES4_CONFIG := flow/config_lanes4.mk
+LANES4_VARIANT := lanes4
+LANES4_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/yasp_chip/$(LANES4_VARIANT)
+LANES4_REPORTS := $(LAYOUT_WORK)/reports/ihp-sg13g2/yasp_chip/$(LANES4_VARIANT)
+
+.PHONY: lanes4-sources lanes4-synth lanes4-floorplan lanes4-place lanes4-cts lanes4-grt lanes4-route lanes4-gds \
+  lanes4-timing lanes4-clean
+
+lanes4-sources: $(LANES4_SRC)/patched.sha256
+lanes4-synth: $(LANES4_SYNTH_NETLIST)
+
+# The copy is made again only when the ECO's patched copy or the derivative's patches change in content.
+$(LANES4_ROOT)/sources.sha256: $(ECO_SRC)/patched.sha256 FORCE
+	@mkdir -p $(@D)
+	@for file in $(LANES4_PATCHES); do [ -f $$file ] || { echo "derivative patch $$file is missing"; exit 1; }; done
+	@{ cat $(ECO_SRC)/patched.sha256; sha256sum $(LANES4_PATCHES); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(LANES4_SRC)/patched.sha256: $(LANES4_ROOT)/sources.sha256
+	rm -rf $(LANES4_SRC)
+	cp -r $(ECO_SRC) $(LANES4_SRC)
+	rm -f $(LANES4_SRC)/patched.sha256
+	for patch in $(LANES4_PATCHES); do patch -p1 -N -s --no-backup-if-mismatch -d $(LANES4_SRC) < $$patch || exit 1; done
+	cd $(LANES4_SRC) && find . -type f | LC_ALL=C sort | xargs sha256sum > patched.sha256.new && mv patched.sha256.new patched.sha256
+
+# gatesyn runs in the copy, so that the script reads the copy's rtl/files.f and SDC. Only the RTL and the SDC count.
+$(LANES4_SYNTH_DIR)/inputs.sha256: $(LANES4_SRC)/patched.sha256 tools/synth.tcl
+	@mkdir -p $(@D)
+	@{ gatesyn --version; sha256sum tools/synth.tcl; grep -E ' \./(rtl|flow)/' $(LANES4_SRC)/patched.sha256; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(LANES4_SYNTH_NETLIST): $(LANES4_SYNTH_DIR)/inputs.sha256
+	@rm -f $@
+	cd $(LANES4_SRC) && gatesyn $(CURDIR)/tools/synth.tcl $(CURDIR)/$(LANES4_SYNTH_DIR) > $(CURDIR)/$(LANES4_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(CURDIR)/$(LANES4_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(LANES4_SYNTH_DIR)/synth.log
+	$(call cell_summary,$(LANES4_SYNTH_DIR))
+
+# The layout: the chip's flow with the derivative's configuration, in a make of its own, so that the layout
+# rules of tools/layout.mk serve it with their content stamps.
+LANES4_LAYOUT = $(MAKE) --no-print-directory LAYOUT_VARIANT=$(LANES4_VARIANT) LAYOUT_CONFIG=$(LANES4_CONFIG) \
+  LAYOUT_NETLIST=$(LANES4_SYNTH_NETLIST) NUM_CORES=$(LANES4_THREADS)
+# the placer's result depends on the thread count, so it is fixed
+LANES4_THREADS := 8
+
+lanes4-floorplan: lanes4-synth
+	$(LANES4_LAYOUT) layout-floorplan
+lanes4-place: lanes4-synth
+	$(LANES4_LAYOUT) layout-place
+lanes4-cts: lanes4-synth
+	$(LANES4_LAYOUT) layout-cts
+lanes4-grt: lanes4-synth
+	$(LANES4_LAYOUT) layout-grt
+lanes4-route: lanes4-synth
+	$(LANES4_LAYOUT) layout-route
+lanes4-gds: lanes4-synth
+	$(LANES4_LAYOUT) layout-gds
+lanes4-timing:
+	$(LANES4_LAYOUT) layout-timing
+
+lanes4-clean:
+	rm -rf $(LANES4_ROOT)
+	$(LANES4_LAYOUT) layout-clean
