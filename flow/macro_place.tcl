@@ -80,9 +80,11 @@ set narrow_height [microns [[[ord::get_db] findMaster $narrow] getHeight]]
 
 # Bank sizes. Each lane channel holds the read and write registers, the
 # hold buffers and the fit lanes of its order. The east channel carries
-# the east pad wires past the bank to the slot.
+# the east pad wires past the bank to the slot. The four-lane derivative's
+# configuration sets its own lane channel (LANE_CHANNEL), derived in the
+# floorplan document from its lane regions.
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set lane_channel 300.0
+set lane_channel [expr {[info exists ::env(LANE_CHANNEL)] ? double($::env(LANE_CHANNEL)) : 300.0}]
 set east_channel 40.0
 set narrow_channel 80.0
 
@@ -173,6 +175,30 @@ set lower_edge [microns [[$pos(1) getBBox] yMin]]
 set upper_edge [microns [[$pos(0) getBBox] yMax]]
 create_blockage -max_density $mouth_density -region [list $gap_left [expr {$lower_edge - 60.0}] $gap_right [expr {$lower_edge + 40.0}]]
 create_blockage -max_density $mouth_density -region [list $gap_left [expr {$upper_edge - 40.0}] $gap_right [expr {$upper_edge + 60.0}]]
+
+# Four lanes carry twice the lanes' sums to the solver, and at the first
+# placement of the derivative global routing overflowed where wires turn
+# round the bank's west corners and at the east mouth of the short channel
+# between the position memories, which the placer had filled to the
+# placement density. The derivative's configuration thins the cells there
+# (CORNER_DENSITY, in percent); the chip sets none.
+if {[info exists ::env(CORNER_DENSITY)]} {
+  set corner_density $::env(CORNER_DENSITY)
+  set corner_reach 60.0
+  foreach edge [list [microns [[$ord1(0) getBBox] yMin]] [microns [[$ord1(1) getBBox] yMax]] \
+                     [microns [[$ord1(1) getBBox] yMin]] [microns [[$ord3(0) getBBox] yMax]] \
+                     [microns [[$ord3(0) getBBox] yMin]] [microns [[$ord3(1) getBBox] yMax]]] {
+    create_blockage -max_density $corner_density -region [list \
+      [expr {$bank_left - $halo - $corner_reach}] [expr {$edge - $corner_reach / 2.0}] \
+      [expr {$bank_left + $mouth}] [expr {$edge + $corner_reach / 2.0}]]
+  }
+  set narrow_right [microns [[$pos(0) getBBox] xMax]]
+  create_blockage -max_density $corner_density -region [list \
+    [expr {$narrow_right + $halo}] [microns [[$pos(1) getBBox] yMin]] \
+    [expr {$narrow_right + $halo + 2 * $corner_reach}] [microns [[$pos(0) getBBox] yMax]]]
+  puts [format "Corners thinned to %s %% within %.0f um of the bank's west corners and east of the position memories" \
+    $corner_density $corner_reach]
+}
 
 # Check the result: orientations, sides, alignment, keep-outs, slot and
 # the density left for the cells.
