@@ -10,23 +10,61 @@ proc pass {message} {
   puts "ok:   $message"
 }
 
-if {[catch {
-  # flow settings
-  set config_file [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
-  set settings [dict create]
+# flow settings, following includes in place as make does
+proc read_settings {config_file} {
+  upvar settings settings
   set config [open $config_file]
-  foreach line [split [read $config] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-      dict set settings $name $value
+  set lines [split [read $config] "\n"]
+  close $config
+  foreach line $lines {
+    if {[regexp {^\s*(-|s)?include\s+(.*?)\s*$} $line -> optional files]} {
+      set files [string map [list {$(dir $(DESIGN_CONFIG))} "[file dirname $config_file]/"] $files]
+      if {[string first {$} $files] >= 0} {
+        error "$config_file: cannot resolve the include of $files"
+      }
+      foreach included $files {
+        if {[file readable $included]} {
+          read_settings $included
+        } elseif {$optional eq ""} {
+          error "$config_file includes $included, which cannot be read"
+        }
+      }
+    } elseif {[regexp {^\s*export\s+(\w+)\s*(\??)=\s*(.*?)\s*$} $line -> name conditional value]} {
+      if {$conditional eq "" || ![dict exists $settings $name]} {
+        dict set settings $name $value
+      }
     }
   }
-  close $config
-  foreach name {CORE_UTILIZATION MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+}
+if {[catch {
+  set config_file [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
+  set settings [dict create]
+  read_settings $config_file
+  set required {CORE_UTILIZATION MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER}
+  if {[dict exists $settings LANE_CHANNEL]} {
+    lappend required LANE_REGION_DENSITY
+  }
+  foreach name $required {
     if {![dict exists $settings $name]} {
       error "$config_file sets no $name"
     }
   }
+  foreach name {LANE_CHANNEL LANE_REGION_DENSITY} {
+    if {[dict exists $settings $name] && ![string is double -strict [dict get $settings $name]]} {
+      error "$config_file sets $name to [dict get $settings $name], not a number"
+    }
+  }
+} message]} {
+  puts "FAIL: cannot read the flow configuration: $message"
+  exit 1
+}
 
+# The four-lane derivative's configuration is the one that sets a lane
+# channel of its own.
+set four_lane_derivative [dict exists $settings LANE_CHANNEL]
+set level [expr {$four_lane_derivative ? "yasp_chip_lanes4" : "yasp_chip"}]
+
+if {[catch {
   # views and the layout
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -117,6 +155,92 @@ if {$target != 53 || $utilization < $target - 3 || $utilization > $target + 7} {
   pass [format "utilization %.1f %% (target %s %%), core %.2f um square" $utilization $target $core_width]
 }
 
+# floorplan derivation beside the die-area goal
+set def_folder [file split [file dirname $::env(DEF_FILE)]]
+set results_index [lsearch -exact -all $def_folder results]
+if {[llength $results_index] == 0} {
+  violation "no results folder in the path of $::env(DEF_FILE), so no floorplan log"
+} else {
+  set log_file [file join {*}[lreplace $def_folder [lindex $results_index end] [lindex $results_index end] logs] 2_1_floorplan.log]
+  set derivation {}
+  if {[file readable $log_file]} {
+    set log [open $log_file]
+    set in_block 0
+    foreach line [split [read $log] "\n"] {
+      if {[string trim $line] eq "Floorplan derivation"} {
+        set in_block 1
+        set derivation {}
+      } elseif {$in_block && [string match "  *" $line]} {
+        lappend derivation $line
+      } else {
+        set in_block 0
+      }
+    }
+    close $log
+  }
+  set derived_side ""
+  set unrounded_side ""
+  set steps ""
+  foreach line $derivation {
+    regexp {^\s*die side\s+([0-9.]+) um} $line -> derived_side
+    regexp {^\s*core at .*, side ([0-9.]+) um} $line -> unrounded_side
+    regexp {^\s*core side\s+[0-9.]+ um \((\d+) steps of ([0-9.]+) um\)} $line -> steps step
+  }
+  if {![file readable $log_file]} {
+    violation "cannot read the floorplan log $log_file"
+  } elseif {$derived_side eq "" || $unrounded_side eq "" || $steps eq ""} {
+    violation "no floorplan derivation with core side, steps and die side in $log_file"
+  } else {
+    pass "floorplan derivation in $log_file"
+    foreach line $derivation {
+      pass $line
+    }
+    # The core side is rounded to the nearest step, so the die only grows
+    # once the unrounded side passes the next half step.
+    pass [format "core side of %.2f steps before rounding, %d steps up to %.1f" \
+      [expr {$unrounded_side / $step}] $steps [expr {$steps + 0.5}]]
+  }
+}
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+set die_size [expr {abs($die_width - $die_height) < 0.005 ? [format "%.2f um square" $die_width] : [format "%.2f by %.2f um" $die_width $die_height]}]
+if {[info exists derived_side] && $derived_side ne "" && abs($derived_side - $die_width) > 0.005} {
+  violation [format "die of %s, but the floorplan log derives a side of %.2f um" $die_size $derived_side]
+}
+set limits_file signoff/$level.limits.toml
+set goal_limits {}
+if {[file readable $limits_file]} {
+  set limits [open $limits_file]
+  set table ""
+  set fields {}
+  foreach line [concat [split [read $limits] "\n"] {{[end]}}] {
+    if {[regexp {^\s*\[} $line]} {
+      if {$table eq "goal" && [dict exists $fields figure] && [dict get $fields figure] eq "\"die_area_um2\""} {
+        lappend goal_limits [expr {[dict exists $fields max] ? [dict get $fields max] : ""}]
+      }
+      set table [expr {[regexp {^\s*\[\[\s*goal\s*\]\]} $line] ? "goal" : "other"}]
+      set fields {}
+    } elseif {[regexp {^\s*(\w+)\s*=\s*(.*)$} $line -> key value]} {
+      if {![regexp {^"[^"]*"} $value value]} {
+        set value [string trim [regsub {#.*$} $value ""]]
+      }
+      dict set fields $key $value
+    }
+  }
+  close $limits
+}
+set goal [string map {_ ""} [lindex $goal_limits 0]]
+if {![file readable $limits_file]} {
+  violation "cannot read the limits $limits_file"
+} elseif {[llength $goal_limits] != 1 || ![string is double -strict $goal]} {
+  violation "no single die_area_um2 goal with a numeric max in $limits_file"
+} elseif {$die_area > $goal + 0.5} {
+  violation [format "die %s, %.0f um2 above the goal of %.0f um2" $die_size $die_area $goal]
+} else {
+  pass [format "die %s, %.0f um2 within the goal of %.0f um2" $die_size $die_area $goal]
+}
+
 # macros: bank on the east, pin edges facing the channels
 proc pin_edge {inst} {
   set master [$inst getMaster]
@@ -185,7 +309,29 @@ foreach {upper lower} [list $upper_set0 $upper_set1 $lower_set0 $lower_set1 $pos
   }
 }
 set slot [microns [expr {[[$upper_set1 getBBox] yMin] - [[$lower_set0 getBBox] yMax]}]]
-if {$slot < 40.0} {
+if {$four_lane_derivative} {
+  # The slot carries the lane sums of twice as many lanes as on the chip,
+  # and the east pad wires. The highest lane channel considered (460 um)
+  # leaves 220 um, so 200 um is the least slot that we accept.
+  set slot_minimum 200.0
+  if {$slot < $slot_minimum} {
+    violation [format "routing slot between the pairs is %.2f um, below %.0f" $slot $slot_minimum]
+  } else {
+    pass [format "routing slot %.2f um (at least %.0f)" $slot $slot_minimum]
+  }
+
+  # lane channels as configured, to within a row
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set lane_channel [dict get $settings LANE_CHANNEL]
+  foreach {name upper lower} [list upper $upper_set0 $upper_set1 lower $lower_set0 $lower_set1] {
+    set channel [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    if {abs($channel - $lane_channel) > $row_height} {
+      violation [format "$name lane channel is %.2f um high, not LANE_CHANNEL = %s um to within a row of %.2f um" $channel $lane_channel $row_height]
+    } else {
+      pass [format "$name lane channel %.2f um high for LANE_CHANNEL = %s um (row %.2f um)" $channel $lane_channel $row_height]
+    }
+  }
+} elseif {$slot < 40.0} {
   violation [format "routing slot between the pairs is %.2f um, below 40" $slot]
 } else {
   pass [format "routing slot %.2f um" $slot]
@@ -201,13 +347,89 @@ foreach inst [list $pos_set0 $pos_set1] {
 # the lower one.
 set halo_lanes [expr {int(10 * $dbu)}]
 set lanes [dict create]
+set lane_cells [dict create]
 foreach inst $cells {
-  if {[regexp {^u_core\.u_fit\.g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]
-      && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-    dict lappend lanes $lane $inst
+  if {[regexp {^u_core\.u_fit\.g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} {
+    dict lappend lane_cells $lane $inst
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      dict lappend lanes $lane $inst
+    }
   }
 }
-if {[dict size $lanes] != 2 && [dict size $lanes] != 4} {
+if {$four_lane_derivative} {
+  # In the derivative each lane has a region of its own during global
+  # placement: lanes 0 and 1 in the upper channel, 2 and 3 in the lower
+  # one, the even lane (colors 0 and 1, bits 0 to 31) under the west half
+  # of the pin edges and the odd lane under the east half. The regions are
+  # gone before legalisation, which can move a register by a few sites, so
+  # registers may stand up to 10 um outside their region.
+  set tolerance [expr {round(10.0 * $dbu)}]
+  set mouth [expr {round(25.0 * $dbu)}]
+  set edge_clearance [expr {round(50.0 * $dbu)}]
+  set density_limit [dict get $settings LANE_REGION_DENSITY]
+  proc area_inside {insts x_low y_low x_high y_high} {
+    set area 0.0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set width [expr {min([$box xMax], $x_high) - max([$box xMin], $x_low)}]
+      set height [expr {min([$box yMax], $y_high) - max([$box yMin], $y_low)}]
+      if {$width > 0 && $height > 0} {
+        set area [expr {$area + double($width) * $height}]
+      }
+    }
+    return $area
+  }
+  if {[dict size $lanes] != 4} {
+    violation "found registers of [dict size $lanes] fit lanes, not 4"
+  }
+  dict for {lane registers} $lanes {
+    if {$lane > 3} {
+      violation "fit lane $lane has no region"
+      continue
+    }
+    set below [expr {$lane < 2 ? $upper_set1 : $lower_set1}]
+    set above [expr {$lane < 2 ? $upper_set0 : $lower_set0}]
+    set channel [expr {$lane < 2 ? "upper" : "lower"}]
+    set half [expr {$lane % 2 ? "east" : "west"}]
+    set x_middle [expr {([[$below getBBox] xMin] + [[$below getBBox] xMax]) / 2}]
+    set x_low [expr {$lane % 2 ? $x_middle : [[$below getBBox] xMin] + $mouth}]
+    set x_high [expr {$lane % 2 ? [[$below getBBox] xMax] : $x_middle}]
+    set y_low [expr {[[$below getBBox] yMax] + $edge_clearance}]
+    set y_high [expr {[[$above getBBox] yMin] - $edge_clearance}]
+
+    set outside 0
+    set furthest 0
+    foreach inst $registers {
+      set box [$inst getBBox]
+      set distance [expr {max($x_low - [$box xMin], [$box xMax] - $x_high, $y_low - [$box yMin], [$box yMax] - $y_high)}]
+      if {$distance > $tolerance} {
+        incr outside
+        set furthest [expr {max($furthest, $distance)}]
+      }
+    }
+    if {$outside > 0} {
+      violation [format "$outside of [llength $registers] registers of fit lane $lane lie outside the $half half of the $channel lane channel, up to %.2f um beyond its region (10 um allowed)" [microns $furthest]]
+    } else {
+      pass "fit lane $lane: [llength $registers] registers in the $half half of the $channel lane channel"
+    }
+
+    # Region density, of the lane's own cells and of all cells in the box.
+    # The region also held the lane's input logic, which carries other
+    # names, so the lane's own cells fill only about half of it.
+    set own_area [area_inside [dict get $lane_cells $lane] $x_low $y_low $x_high $y_high]
+    set all_area [area_inside $cells $x_low $y_low $x_high $y_high]
+    set region_area [expr {double($x_high - $x_low) * ($y_high - $y_low)}]
+    set own_density [expr {$own_area / $region_area}]
+    set all_density [expr {$all_area / $region_area}]
+    set figures [format "fit lane $lane region of %.1f by %.1f um: its own cells %.0f um2 at %.3f, all cells at %.3f" \
+      [microns [expr {$x_high - $x_low}]] [microns [expr {$y_high - $y_low}]] [expr {$own_area / $dbu / $dbu}] $own_density $all_density]
+    if {$own_density > $density_limit || $all_density > $density_limit} {
+      violation "$figures, above LANE_REGION_DENSITY = $density_limit"
+    } else {
+      pass "$figures, at most $density_limit"
+    }
+  }
+} elseif {[dict size $lanes] != 2 && [dict size $lanes] != 4} {
   violation "found registers of [dict size $lanes] fit lanes, not 2 or 4"
 } else {
   set per_order [expr {[dict size $lanes] / 2}]
