@@ -13,7 +13,7 @@ LANES4_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/yasp_chip/$(LANES4_VARIANT)
 LANES4_REPORTS := $(LAYOUT_WORK)/reports/ihp-sg13g2/yasp_chip/$(LANES4_VARIANT)
 
 .PHONY: lanes4-sources lanes4-synth lanes4-floorplan lanes4-place lanes4-cts lanes4-grt lanes4-route lanes4-gds \
-  lanes4-timing lanes4-clean
+  lanes4-timing lanes4-check lanes4-clean
 
 lanes4-sources: $(LANES4_SRC)/patched.sha256
 lanes4-synth: $(LANES4_SYNTH_NETLIST)
@@ -66,6 +66,9 @@ lanes4-gds: lanes4-synth
 	$(LANES4_LAYOUT) layout-gds
 lanes4-timing:
 	$(LANES4_LAYOUT) layout-timing
+# the floorplan check of the placed derivative, by the derivative's rules
+lanes4-check:
+	$(LANES4_LAYOUT) layout-check
 
 lanes4-clean:
 	rm -rf $(LANES4_ROOT)

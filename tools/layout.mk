@@ -97,7 +97,7 @@ layout-timing:
 	@echo "written $(LAYOUT_WORK)/reports/ihp-sg13g2/yasp_chip/$(LAYOUT_VARIANT)/placed_timing.rpt"
 
 layout-check:
-	DEF_FILE=$(LAYOUT_RESULTS)/3_place.def FLOW_HOME=$(FLOW_HOME) \
+	DEF_FILE=$(LAYOUT_RESULTS)/3_place.def CONFIG=$(LAYOUT_CONFIG) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 layout-picture:
