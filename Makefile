@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/yasp_chip.toml
 
 .DEFAULT_GOAL := gds
-.PHONY: synth place route gds signoff checks-eco ci ci-sources ci-early ci-eco check-placed pad-table clean
+.PHONY: synth place route gds signoff checks-eco checks-lanes4 ci ci-sources ci-early ci-eco ci-lanes4 check-placed pad-table clean
 
 # Equivalence comes last, since its rules name the netlists of the others.
 # The layout comes next, since the ECO's include names its results.
@@ -19,30 +19,69 @@ place: layout-place
 route: layout-route
 gds: layout-gds
 
-# Both levels: release 1.1's layout and the ECO on it. SIGNOFF_ARGS passes
-# options such as --record or --release to both sign-offs. The own checks run
-# on each layout whatever the sign-off's verdict, and the target fails at the
-# end if anything failed.
+# All three levels: release 1.1's layout, the ECO on it (release 1.2) and the
+# four-lane derivative. SIGNOFF_ARGS passes options such as --record or
+# --release to every sign-off. The sources and netlists are made first, one
+# after another, since the ECO's copy is the derivative's start. Then the
+# two-lane layouts (release 1.1, then the ECO on it) build beside the
+# derivative's, each layout step at the thread count that built it. The three
+# sign-offs then run side by side, each on its own cores, each followed by
+# the own checks on its layout. The target fails at the end if anything
+# failed, and with --record if runs/signoff.csv lacks a level's figures.
 ECO_CONFIG := signoff/yasp_chip_eco1.toml
 ECO_CHECKS = CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_CHAINS=$(ECO_LAYOUT)/scan_chains.rpt \
   CHECK_SIGNOFF_RUN=build/signoff/yasp_chip_eco1 CHECKS_DIR=build/checks/eco1 XPROP_DIR=build/checks/eco1/xprop \
   XPROP_RTL="$(ECO_RTL_FILES)" XPROP_NETLIST=$(ECO_SYNTH_NETLIST)
+LANES4_SIGNOFF_CONFIG := signoff/yasp_chip_lanes4.toml
+LANES4_CHECKS = CHECK_DEF=$(LANES4_RESULTS)/6_final.def CHECK_CHAINS=$(LANES4_REPORTS)/scan_chains.rpt \
+  CHECK_SIGNOFF_RUN=build/signoff/yasp_chip_lanes4 CHECKS_DIR=build/checks/lanes4 XPROP_DIR=build/checks/lanes4/xprop \
+  XPROP_RTL="$(LANES4_RTL_FILES)" XPROP_NETLIST=$(LANES4_SYNTH_NETLIST) CLOCK_LIMITS="SKEW_LIMIT=0.5 INSERTION_LIMIT=3.3"
+SIGNOFF_LOGS := build/signoff/logs
+# cores of each sign-off, pinned to its own set where the machine has 15
+SIGNOFF_CORES := 5
 
-signoff: gds eco-gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/yasp_chip || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/yasp_chip_eco1 || status=1; \
-	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory synth-netlist eco-synth lanes4-synth || exit 1; \
+	echo "building the two-lane layouts and the derivative's side by side, logs in $(SIGNOFF_LOGS)"; \
+	$(MAKE) --no-print-directory gds eco-gds > $(SIGNOFF_LOGS)/build_lanes2.log 2>&1 & two=$$!; \
+	$(MAKE) --no-print-directory lanes4-gds > $(SIGNOFF_LOGS)/build_lanes4.log 2>&1 & four=$$!; \
+	wait $$two || { status=1; echo "FAIL: two-lane build"; tail -n 20 $(SIGNOFF_LOGS)/build_lanes2.log; }; \
+	wait $$four || { status=1; echo "FAIL: four-lane build"; tail -n 20 $(SIGNOFF_LOGS)/build_lanes4.log; }; \
+	[ $$status -eq 0 ] || exit 1; \
+	echo "layouts built in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	cores() { if [ $$(nproc) -ge 15 ]; then echo "taskset -c $$1"; fi; }; \
+	level() { \
+	  name=$$1; pin=$$2; config=$$3; shift 3; \
+	  { $$(cores $$pin) signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/$$name \
+	      || echo "LEVEL FAIL: sign-off of $$name"; \
+	    $(MAKE) --no-print-directory checks "$$@" || echo "LEVEL FAIL: own checks of $$name"; \
+	  } > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
+	}; \
+	level yasp_chip 0-4 $(SIGNOFF_CONFIG) & one=$$!; \
+	level yasp_chip_eco1 5-9 $(ECO_CONFIG) $(ECO_CHECKS) & two=$$!; \
+	level yasp_chip_lanes4 10-14 $(LANES4_SIGNOFF_CONFIG) $(LANES4_CHECKS) & four=$$!; \
+	wait $$one; wait $$two; wait $$four; \
+	for name in yasp_chip yasp_chip_eco1 yasp_chip_lanes4; do \
+	  echo "== $$name"; grep -E '^(SIGNOFF |PASS: own|FAIL: own|LEVEL FAIL)' $(SIGNOFF_LOGS)/$$name.log; \
+	  grep -q '^LEVEL FAIL' $(SIGNOFF_LOGS)/$$name.log && status=1; \
+	  grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOGS)/$$name.log || { echo "LEVEL FAIL: no verdict of $$name"; status=1; }; \
+	  case " $(SIGNOFF_ARGS) " in *" --record "*) \
+	    grep -q "^$$name," runs/signoff.csv || { echo "FAIL: runs/signoff.csv has no figures of $$name"; status=1; };; esac; \
+	done; \
+	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 
-# the own checks on the ECO's layout alone
+# the own checks on the ECO's layout alone, and on the derivative's
 checks-eco: eco-gds
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
+checks-lanes4: lanes4-gds
+	$(MAKE) --no-print-directory checks $(LANES4_CHECKS)
+
 # CI: the sources, the lane check, the flow through global placement, the placed netlist against the RTL, the
-# early sign-off of the placed DEF, and the ECO's sources and early sign-off. Further checks join through CI_CHECKS.
-ci: ci-sources check-lanes layout-place check-placed layout-check equiv-placed ci-early ci-eco $(CI_CHECKS)
+# early sign-off of the placed DEF, and the ECO's and the derivative's sources and early sign-offs. Further checks join through CI_CHECKS.
+ci: ci-sources check-lanes layout-place check-placed layout-check equiv-placed ci-early ci-eco ci-lanes4 $(CI_CHECKS)
 
 ci-sources:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -59,6 +98,11 @@ ci-early: layout-place
 ci-eco: eco-synth
 	signoff run $(ECO_CONFIG) -j 8 --only lock,design,bench --out build/signoff/ci_eco
 	signoff run $(ECO_CONFIG) -j 4 --early $(ECO_SYNTH_NETLIST) --out build/signoff/early_eco
+
+# The derivative's sources on its copy, and its early sign-off on its synthesized netlist
+ci-lanes4: lanes4-synth
+	signoff run $(LANES4_SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/ci_lanes4
+	signoff run $(LANES4_SIGNOFF_CONFIG) -j 4 --early $(LANES4_SYNTH_NETLIST) --out build/signoff/early_lanes4
 
 # the pad table of doc/pad_order.rst, from the layout of the latest release
 pad-table: eco-layout

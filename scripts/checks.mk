@@ -61,12 +61,16 @@ capture-table:
 	  TABLE_FILE=$(CAPTURE_DOCUMENT) tclsh scripts/capture_table.tcl; \
 	exit $$failed
 
-# The shift mode hands core_clk to the link and SPI flops too.
+# The shift mode hands core_clk to the link and SPI flops too. A level with
+# tighter clock limits than the specification's gives them in CLOCK_LIMITS
+# (SKEW_LIMIT, INSERTION_LIMIT).
+CLOCK_LIMITS ?=
+
 check-clocks:
 	@$(CHECK_RUN); \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    check clocks_$${mode}_$$corner env MODE=$$mode CORNER=$$corner $(CHECK_TCL) scripts/clock_report.tcl; \
+	    check clocks_$${mode}_$$corner env MODE=$$mode CORNER=$$corner $(CLOCK_LIMITS) $(CHECK_TCL) scripts/clock_report.tcl; \
 	  done; \
 	done; \
 	exit $$failed

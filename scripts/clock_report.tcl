@@ -3,8 +3,9 @@
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/checks"}]
-set skew_limit 0.6
-set insertion_limit 3.5
+# the specification's limits, or a level's own tighter plan
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 3.5}]
 
 proc fail {message} {
   global mode corner
