@@ -15,13 +15,13 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 eco-sources: $(ECO_SRC)/patched.sha256
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-# The copy is made again only when the sources or the patches change in content.
+# The copy is made again only when the sources or the patches change in content. The stamp is written under a
+# name of its own process, since the derivative's build reads it too, beside the two-lane builds.
 $(ECO_ROOT)/sources.sha256: FORCE
 	@mkdir -p $(@D)
 	@for file in $(ECO_PATCHES); do [ -f $$file ] || { echo "ECO patch $$file is missing"; exit 1; }; done
-	@find $(ECO_COPIED) -type f | LC_ALL=C sort | xargs sha256sum > $@.new
-	@sha256sum $(ECO_PATCHES) >> $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$; { find $(ECO_COPIED) -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $(ECO_PATCHES); } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(ECO_SRC)/patched.sha256: $(ECO_ROOT)/sources.sha256
 	rm -rf $(ECO_SRC)
