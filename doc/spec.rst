@@ -20,9 +20,13 @@ synthesis builds every adder and multiplier from simpler gates, and the
 arithmetic units take most of the cells: about 14,000 in the solver, about
 9,000 each in the resampler and the phase generator, and about 3,500 in each
 lane (the synthesis run record "Synthesis run: four fit lanes against two",
-section Cell counts). Two to four fit lanes remain the accepted range, and
-the chip is built with two. The pins, registers and protocols are in
-``doc/interface.rst``.
+section Cell counts). Two to four fit lanes remain the accepted range. The
+chip (releases 1.1 and 1.2) is built with two; the four-lane derivative
+``yasp_chip_lanes4`` is release 1.2's function with four, in a die of its
+own. Synthesis of the derivative's sources gives 56,770 cells, 11,236 of
+them registers: 982,167 um2 of standard cells without pads, 163,093 um2
+more once the flops become scan flops, and 759,849 um2 of SRAMs. The pins,
+registers and protocols are in ``doc/interface.rst``.
 
 Units
 -----
@@ -50,6 +54,13 @@ third lane would serve one order alone at four cycles a point and miss the
 latency bound. Half of the lanes serve each order. With four lanes, lane 0
 of an order takes colors 0 and 1 and lane 1 takes colors 2 and 3; with two,
 one lane takes all four colors of its order.
+
+In the four-lane derivative each lane loads its own copy of its order's
+cosine and sine registers, in the same cycle and from the same values as
+the phase generator's, whose registers then feed the basis sums alone. Each
+copy is placed with its lane, under the half of the SRAM pin edge that
+carries its colors' bits. Without the copies the derivative's worst placed
+paths ran from the shared registers to the far lanes' products.
 
 Data flow
 ---------
@@ -200,23 +211,25 @@ Latency budget
 Core cycles from the last position frame at the pins to ``irq`` rising
 with only FIT_DONE enabled, four passes forced, 512 points, no SPI traffic:
 
-================================================== ========== ========== ==========
-Item                                               Four lanes Two lanes  Built
-================================================== ========== ========== ==========
-last position frame at the pins to point written   60         60         not apart
-four passes of accumulation                        4,096      8,192      8,192
-pipeline fill and drain, 4 x 30                    120        120        not apart
-reference solve and period update, 3 x 80          240        240        3 x 130
-full solve of 8 channels and 4 asymmetries         500        500        325
-results to ``irq``                                 20         20         not apart
-total                                              5,036      9,132      9,008
-bound                                              6,000      10,000     10,000
-================================================== ========== ========== ==========
+================================================== ========== ========== ============ ============
+Item                                               Four lanes Two lanes  Built, two   Built, four
+================================================== ========== ========== ============ ============
+last position frame at the pins to point written   60         60         not apart    not apart
+four passes of accumulation                        4,096      8,192      8,192        4,096
+pipeline fill and drain, 4 x 30                    120        120        not apart    not apart
+reference solve and period update, 3 x 80          240        240        3 x 130      3 x 130
+full solve of 8 channels and 4 asymmetries         500        500        325          325
+results to ``irq``                                 20         20         not apart    not apart
+total                                              5,036      9,132      9,008        4,892
+bound                                              6,000      10,000     10,000       6,000
+================================================== ========== ========== ============ ============
 
-The column "Built" gives the two-lane chip's total as measured by the
-testbench's workload run (``FIGURE result_cycles``), and the solver's
-steps as counted in the fit engine's unit simulation; the other items were
-not measured apart. The reference solve takes
+The columns "Built" give each level's total as measured by the testbench's
+workload run (``FIGURE result_cycles``: 9,008 on the chip, 4,892 on the
+four-lane derivative), and the solver's steps as counted in the fit
+engine's unit simulation; the passes of the four-lane column are the
+point count times two cycles a point, and the other items were not measured
+apart. The reference solve takes
 about 130 cycles instead of 80, because both halves are solved in turn on
 one shared multiplier, and the full solve takes less than planned, because
 one channel's system is formed while the previous one is in the CORDIC and
