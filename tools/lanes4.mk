@@ -18,12 +18,13 @@ LANES4_REPORTS := $(LAYOUT_WORK)/reports/ihp-sg13g2/yasp_chip/$(LANES4_VARIANT)
 lanes4-sources: $(LANES4_SRC)/patched.sha256
 lanes4-synth: $(LANES4_SYNTH_NETLIST)
 
-# The copy is made again only when the ECO's patched copy or the derivative's patches change in content.
+# The copy is made again only when the ECO's patched copy or the derivative's patches change in content. Stamps are
+# written under a name of their own process, so that builds of several variants can run side by side.
 $(LANES4_ROOT)/sources.sha256: $(ECO_SRC)/patched.sha256 FORCE
 	@mkdir -p $(@D)
 	@for file in $(LANES4_PATCHES); do [ -f $$file ] || { echo "derivative patch $$file is missing"; exit 1; }; done
-	@{ cat $(ECO_SRC)/patched.sha256; sha256sum $(LANES4_PATCHES); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$; { cat $(ECO_SRC)/patched.sha256; sha256sum $(LANES4_PATCHES); } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(LANES4_SRC)/patched.sha256: $(LANES4_ROOT)/sources.sha256
 	rm -rf $(LANES4_SRC)
@@ -35,8 +36,8 @@ $(LANES4_SRC)/patched.sha256: $(LANES4_ROOT)/sources.sha256
 # gatesyn runs in the copy, so that the script reads the copy's rtl/files.f and SDC. Only the RTL and the SDC count.
 $(LANES4_SYNTH_DIR)/inputs.sha256: $(LANES4_SRC)/patched.sha256 tools/synth.tcl
 	@mkdir -p $(@D)
-	@{ gatesyn --version; sha256sum tools/synth.tcl; grep -E ' \./(rtl|flow)/' $(LANES4_SRC)/patched.sha256; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$; { gatesyn --version; sha256sum tools/synth.tcl; grep -E ' \./(rtl|flow)/' $(LANES4_SRC)/patched.sha256; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(LANES4_SYNTH_NETLIST): $(LANES4_SYNTH_DIR)/inputs.sha256
 	@rm -f $@
