@@ -8,6 +8,12 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export LANE_CHANNEL = 400
 export LANE_REGION_DENSITY = 0.62
 
-# cells thinned round the bank's west corners and east of the position
-# memories, where the first placement's global route overflowed
-export CORNER_DENSITY = 40
+# Cells are thinned where the global route of the first placements
+# overflowed: to 25 % within 120 um west of the bank's corners at the lane
+# channels and east of the position memories, and to 10 % within 180 um
+# west of the slot's two corners, where the phase generator and the solver
+# crowd its mouth (doc/floorplan.rst, "Four-lane derivative").
+export CORNER_DENSITY = 25
+export CORNER_REACH = 120
+export SLOT_CORNER_DENSITY = 10
+export SLOT_CORNER_REACH = 180

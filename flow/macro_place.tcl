@@ -86,14 +86,14 @@ set narrow_height [microns [[[ord::get_db] findMaster $narrow] getHeight]]
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set lane_channel [expr {[info exists ::env(LANE_CHANNEL)] ? double($::env(LANE_CHANNEL)) : 300.0}]
 set east_channel 40.0
-set narrow_channel 80.0
+set narrow_channel [expr {[info exists ::env(NARROW_CHANNEL)] ? double($::env(NARROW_CHANNEL)) : 80.0}]
 
 # The gap between the position memories and the bank carries the lane sums
 # from both channel mouths to the solver's read multiplexer, and every wire
 # between the slot and the logic north and south of it. At 150 um global
 # routing overflowed at both of its ends by about 300 tracks, at 250 um by
 # 24 and at 300 um by 20 (layout run 12).
-set narrow_gap 300.0
+set narrow_gap [expr {[info exists ::env(NARROW_GAP)] ? double($::env(NARROW_GAP)) : 300.0}]
 set pair_height [expr {2 * $wide_height + $lane_channel}]
 set slot [expr {$core_side - 2 * $pair_height}]
 puts [format "Bank: pairs of %.2f um, slot %.2f um in a core of %.2f um" $pair_height $slot $core_side]
@@ -182,22 +182,37 @@ create_blockage -max_density $mouth_density -region [list $gap_left [expr {$uppe
 # between the position memories, which the placer had filled to the
 # placement density. The derivative's configuration thins the cells there
 # (CORNER_DENSITY, in percent); the chip sets none.
+# The slot's two west corners, where the phase generator and the solver
+# crowd its mouth, take the lower SLOT_CORNER_DENSITY over twice the reach.
 if {[info exists ::env(CORNER_DENSITY)]} {
   set corner_density $::env(CORNER_DENSITY)
-  set corner_reach 60.0
+  set corner_reach [expr {[info exists ::env(CORNER_REACH)] ? double($::env(CORNER_REACH)) : 60.0}]
   foreach edge [list [microns [[$ord1(0) getBBox] yMin]] [microns [[$ord1(1) getBBox] yMax]] \
-                     [microns [[$ord1(1) getBBox] yMin]] [microns [[$ord3(0) getBBox] yMax]] \
                      [microns [[$ord3(0) getBBox] yMin]] [microns [[$ord3(1) getBBox] yMax]]] {
     create_blockage -max_density $corner_density -region [list \
-      [expr {$bank_left - $halo - $corner_reach}] [expr {$edge - $corner_reach / 2.0}] \
-      [expr {$bank_left + $mouth}] [expr {$edge + $corner_reach / 2.0}]]
+      [expr {$bank_left - $halo - $corner_reach}] [expr {$edge - 30.0}] \
+      [expr {$bank_left + $mouth}] [expr {$edge + 30.0}]]
+  }
+  set slot_density [expr {[info exists ::env(SLOT_CORNER_DENSITY)] ? $::env(SLOT_CORNER_DENSITY) : $corner_density}]
+  set slot_reach [expr {[info exists ::env(SLOT_CORNER_REACH)] ? double($::env(SLOT_CORNER_REACH)) : 2 * $corner_reach}]
+  foreach edge [list [microns [[$ord1(1) getBBox] yMin]] [microns [[$ord3(0) getBBox] yMax]]] {
+    create_blockage -max_density $slot_density -region [list \
+      [expr {$bank_left - $halo - $slot_reach}] [expr {$edge - 45.0}] \
+      [expr {$bank_left + $mouth}] [expr {$edge + 45.0}]]
+  }
+  # SLOT_DENSITY thins the slot itself, east of its mouth, so that less of
+  # its logic's wiring has to leave through the mouth.
+  if {[info exists ::env(SLOT_DENSITY)]} {
+    create_blockage -max_density $::env(SLOT_DENSITY) -region [list \
+      [expr {$bank_left + $mouth}] [expr {[microns [[$ord3(0) getBBox] yMax]] + $halo}] \
+      [expr {$core_right - $east_channel}] [expr {[microns [[$ord1(1) getBBox] yMin]] - $halo}]]
   }
   set narrow_right [microns [[$pos(0) getBBox] xMax]]
   create_blockage -max_density $corner_density -region [list \
     [expr {$narrow_right + $halo}] [microns [[$pos(1) getBBox] yMin]] \
-    [expr {$narrow_right + $halo + 2 * $corner_reach}] [microns [[$pos(0) getBBox] yMax]]]
-  puts [format "Corners thinned to %s %% within %.0f um of the bank's west corners and east of the position memories" \
-    $corner_density $corner_reach]
+    [expr {$narrow_right + $halo + 120.0}] [microns [[$pos(0) getBBox] yMax]]]
+  puts [format "Corners thinned to %s %% within %.0f um of the bank's west corners and east of the position memories, the slot's west corners to %s %%" \
+    $corner_density $corner_reach $slot_density]
 }
 
 # Check the result: orientations, sides, alignment, keep-outs, slot and
