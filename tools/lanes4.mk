@@ -51,7 +51,7 @@ $(LANES4_SYNTH_NETLIST): $(LANES4_SYNTH_DIR)/inputs.sha256
 LANES4_LAYOUT = $(MAKE) --no-print-directory LAYOUT_VARIANT=$(LANES4_VARIANT) LAYOUT_CONFIG=$(LANES4_CONFIG) \
   LAYOUT_NETLIST=$(LANES4_SYNTH_NETLIST) NUM_CORES=$(LANES4_THREADS)
 # the placer's result depends on the thread count, so it is fixed
-LANES4_THREADS := 8
+LANES4_THREADS := 4
 
 lanes4-floorplan: lanes4-synth
 	$(LANES4_LAYOUT) layout-floorplan
