@@ -17,3 +17,8 @@ export CORNER_DENSITY = 25
 export CORNER_REACH = 120
 export SLOT_CORNER_DENSITY = 10
 export SLOT_CORNER_REACH = 180
+
+# The core clock's late branches are strengthened again on the extracted
+# routed wires, down to 0.12 ns over the median sink (the global-route
+# estimate left the lower channel's lanes 0.23 ns later than it showed).
+export ROUTED_CLOCK_LATE_LIMIT = 0.12

@@ -8,6 +8,9 @@
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 global_route -start_incremental
+if {[info exists ::env(ROUTED_CLOCK_LATE_LIMIT)]} {
+  source [file join [file dirname [info script]] clock_balance_routed.tcl]
+}
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
