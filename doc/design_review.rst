@@ -339,3 +339,79 @@ interface and the patch alone.
        one-point scans polls ``STATUS`` or waits for FIT_DONE.
      - stated in ``doc/interface.rst``; the bench checks scans of two
        points and more only
+
+Four-lane derivative
+--------------------
+
+The plan of the four-lane derivative ``yasp_chip_lanes4`` was worked through
+from the plan and the requirements alone, before its sources and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A lane count set only in the design file and in synthesis never
+       reaches the RTL runs: the simulator builds ``FIT_LANES`` at its
+       frozen value of 2, ``ID`` shows two lanes, the bench picks its
+       two-lane trains and bound and passes at up to 10,000 cycles, while
+       the netlists have four.
+     - high
+     - The lane count and every other four-lane change are a patch of the
+       derivative's own (``derivative/lanes4/rtl.patch``), applied after
+       ``eco/scan_done`` to its copy, which the simulator, synthesis and the
+       equivalence check all read. The locked goals hold ``fit_lanes`` at 4
+       in every run that prints it and the result latency at 6,000 cycles.
+     - the derivative's lock, design and bench in CI (``make ci-lanes4``):
+       twelve runs with ``FIGURE fit_lanes 4``, ``FIGURE result_cycles
+       4892``; the goals and the equivalence check of its whole sign-off
+   * - L2
+     - The cosine and sine registers feed two lanes per order, one at the
+       far half of the 784 um pin edge. A fix written into the shared RTL
+       changes the frozen files under release 1.1's bench, coverage and
+       mutants, can stop the ECO patch applying, and is not seen by the DEF
+       digests.
+     - high
+     - No frozen file is edited. The first placement's worst core clock
+       paths were the lane products from the shared registers (-0.083 ns to
+       lane 2), so the derivative's patch gives each lane its own copy.
+     - layout run lanes4-01 (placed paths before and after the copies); both
+       released DEF digests in the release run
+   * - L3
+     - At 63 steps the two channels and the slot share 1,138 um; with scan
+       an order needs about 136,000 um2, so 50 % regions need 460 um
+       channels and leave a 220 um slot, against a 478 um slot that already
+       left 22 tracks of overflow at its west corners, now with twice as
+       many lanes' wires.
+     - medium
+     - Channel and slot derived from the region areas with scan
+       (``doc/floorplan.rst``, "Four-lane derivative"): 400 um channels,
+       regions at 0.53 to 0.56, a 334 um slot; the corners where the global
+       route overflowed are thinned. The outline stays the 53 % one.
+     - layout run lanes4-01: global route of each placement; the built one
+       ends with 6 tracks over the adjusted capacity, all with free tracks,
+       not the zero asked for; the floorplan check of region density and
+       slot height
+   * - L4
+     - Rounded up, 63 steps would hold only 26,000 um2 more (2.3 %), and a
+       3 % larger netlist would need 64 steps and break the cap.
+     - low
+     - The floorplan script rounds to the nearest step, so 63 steps hold up
+       to 63.5 steps; the plan says so. The cap stays at 63 steps.
+     - the floorplan check prints the derivation beside the die-area goal:
+       62.70 steps before rounding, 6,922,161 um2 within the goal
+   * - L5
+     - Side-by-side builds could break the released DEF digests, since
+       global placement can depend on the thread count, and three levels of
+       DRC at 70 to 105 minutes each are not measured against four hours.
+     - medium
+     - Every layout step of the released levels keeps the thread count that
+       built it; only the scheduling of the sign-offs changes (``make
+       signoff``), and the command's time is measured.
+     - one ``make signoff`` from a clean checkout, with both released DEF
+       digests compared and its time recorded (release run of release 2.0)

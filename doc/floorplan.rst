@@ -298,3 +298,103 @@ into pieces of at most 5 um by a grid of 0.46 um lanes, and kept only where
 a 1 um square fits. The top two metals take larger squares, and Activ
 squares with GatPoly bars go only where no cell stands, since no device
 layer may lie over a cell.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative ``yasp_chip_lanes4`` is laid out by the same hooks
+with its own configuration, ``flow/config_lanes4.mk``, which includes the
+chip's and adds the settings below. Unset, each of them leaves the chip's
+floorplan as it was, so the two-lane layouts rebuild unchanged.
+
+Core and die
+~~~~~~~~~~~~
+
+``flow/floorplan.tcl`` sizes the derivative's core from its own netlist of
+56,770 cells, with the same rule. The floorplan check prints this
+derivation from the floorplan log of every layout and holds the die to the
+locked die-area goal of its level:
+
+============================== ==============
+Item                           Value
+============================== ==============
+standard cells (11,236 flops)  982,167 um2
+scan twins, added area         163,093 um2
+SRAMs (4 x 512x64, 2 x 512x32) 759,849 um2
+core area at 53 %              3,594,546 um2
+square root                    1,895.93 um (62.70 steps)
+core side (63 x 30.24 um)      1,905.12 um
+starting utilization           52.5 %
+core margin                    362.88 um
+die side                       2,631 um
+die area                       6,922,161 um2 (goal: at most 6,922,161)
+============================== ==============
+
+The side rounds to 63 steps from 62.5 to 63.5 steps, so the netlist can
+grow by about 44,000 um2 before the die grows; a smaller netlist gives a
+smaller die. The pads keep their order and sides, at fractions of each edge,
+so their pitch follows the larger die.
+
+Lane channels and slot
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bank keeps its structure. With 63 steps the two lane channels and the
+slot share 1,905.12 - 4 x 191.34 = 1,139.76 um. Each channel holds both
+lanes of its order, each in a region of its own during global placement
+(``flow/lane_regions.tcl``): lane 0 of an order (colors 0 and 1, SRAM bits
+0 to 31) under the west half of the pin edges, from 25 um inside the
+channel's west end to the SRAMs' middle, and lane 1 (colors 2 and 3, bits
+32 to 63) under the east half. A region keeps 50 um from both pin edges, as
+on the chip, for the SRAMs' own registers and hold buffers. Its members are
+the lane's cells and the logic that feeds only that lane, scan flops
+included; 134 cells feed more than one lane and stay free.
+
+The channel height follows from the regions' areas. At the first placement
+the four regions held 61,980 to 62,584 um2 each (3,852 to 3,917 cells), with
+the per-lane copies of the cosine and sine registers. For a region density
+of about 0.55 in the 367.2 um wide west half this needs
+62,000 / (0.55 x 367.2) = 307 um of region, or a channel of 407 um with
+the 2 x 50 um clearances. The channel is set to 400 um (LANE_CHANNEL),
+402.12 um in whole rows, which gives regions of 302.1 um at densities of
+0.56 (west halves) and 0.53 (east halves), under the limit of 0.62
+(LANE_REGION_DENSITY) that ``flow/lane_regions.tcl`` and the floorplan
+check enforce, and leaves a slot of 334.08 um. A channel of 420 um (regions
+at 0.47 to 0.50, slot 296 um) was the first placement's; its global route
+overflowed by 48 tracks at the slot's and channels' west corners, and the
+taller slot of the 400 um channel took part of it (layout run lanes4-01).
+
+Corners
+~~~~~~~
+
+Four lanes carry twice as many lanes' sums to the solver as two. Global
+routing of the derivative's placements overflowed where wires turn round
+the bank's west corners, at the slot's two west corners in particular,
+where the phase generator and the solver crowd the slot's mouth, and at
+the east mouth of the short channel between the position SRAMs. The
+derivative therefore thins the cells there with partial blockages
+(``flow/macro_place.tcl``): to 25 % within 120 um west of each corner of
+the lane channels, over 60 um of height, and within 120 um east of the
+position SRAMs (CORNER_DENSITY, CORNER_REACH), and to 10 % within 180 um
+west of the slot's two corners, over 90 um of height (SLOT_CORNER_DENSITY,
+SLOT_CORNER_REACH). The gap of 300 um between the position SRAMs and the
+bank, the short channel of 80 um and the mouth blockages stay as on the
+chip.
+
+With these settings the global route of the derivative's placement ends
+with 6 gcell edges over their adjusted capacity by one track each, all of
+them with free tracks, against 22 tracks on the two-lane chip; the figure
+of zero that the plan asks for was not reached. The overflow moves by up
+to about 20 tracks between placements that differ only slightly (layout run
+lanes4-01), so it is judged on the placement that is built, which routes
+with no violation.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+The regions end with global placement, as on the chip. On the built
+placement the floorplan check finds every register of lanes 0, 2 and 3 in
+its own half-channel, and 3 of lane 1's 488 registers up to 13.04 um west
+of the channel's middle, 3 um beyond the 10 um that the check allows for
+legalisation. This is left as a finding of the check: a split of the
+regions with a gap of 10 um each side of the middle kept the registers on
+their halves but gave a global route with 29 tracks of overflow.
