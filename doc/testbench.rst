@@ -479,6 +479,45 @@ ABORT could place E at the pins only if the interface gave the cycle at
 which ABORT ends a scan. On the patched RTL ``irq`` follows ABORT at the
 7th edge, and at the 8th when the SCK rise meets a core clock edge.
 
+Four-lane derivative
+--------------------
+
+The four-lane derivative ``yasp_chip_lanes4`` runs the bench of release
+1.2, the frozen bench with the ECO's bench patch, unchanged: its design file
+gives the twelve runs of the ECO level with the same arguments, on the
+derivative's copy of the sources. The bench reads the lane count from
+``ID`` (``FIGURE fit_lanes 4``), so it runs the trains of 64 and 32 points
+and holds the result latency to the four-lane bound. All twelve runs pass,
+with ``FIGURE result_cycles 4892`` (CI, ``make ci-lanes4``).
+
+Run ``l4_mutants`` (``signoff run signoff/yasp_chip_lanes4.toml -j 4 --only
+mutants``) drew its own 30 mutants over all modules and 20 in control logic
+from the four-lane RTL. It caught 24 of 30 (80 %, bar 85 %) and 19 of 20
+(95 %, bar 70 %). Every survivor's proof log is empty, as on the chip: the
+proofs still run under a processor limit of 20 s. The survivors:
+
+================================== ============================================================
+Survivor                           Reason, and the test that would catch it
+================================== ============================================================
+``yasp_solver.sv:181``,            The chip's survivors at the same lines, with the reasons in
+``yasp_fit_ctrl.sv:313``,          the table above: three argued equivalent, and an
+``yasp_divider.sv:65``,            out-of-range select index that the simulator reads as the
+``yasp_regs.sv:417``               right word. No run at the pins can catch them.
+``yasp_clock_gate.sv:9``, test     New with the per-lane copies. In test mode a copy then loads
+input of lane 2's cosine and sine  only with the phase generator's enable, as in functional
+copy gate stuck low                mode; no functional run sees it. A scan capture pattern
+                                   through the copy registers would, which is a test of the
+                                   scan patterns, not of this bench.
+``yasp_accumulator.sv:41``, bit 26 New with four lanes: the two-slot accumulator of the phase
+of the zero that starts a pass's   generator serves only the four-lane configuration. Not
+basis sum                          analysed in this work. The first step is a proof with
+                                   more time than the sign-off's 20 s; if it is observable,
+                                   the case that shows it is the test to add.
+================================== ============================================================
+
+The bench is not changed for the derivative, so these stand as listed
+misses (``signoff/pending``, ``yasp_chip_lanes4:mutants:all``).
+
 Running it
 ----------
 
