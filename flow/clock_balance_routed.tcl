@@ -100,13 +100,24 @@ for {set round 0} {$round < 40} {incr round} {
     }
     if {![$inst isDoNotTouch] && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
         [[$inst getMaster] getName] ne $routed_strongest && [routed_subtree_earliest $net $pad_rise] > $median} {
+      lappend changed [list $inst [[$inst getMaster] getName]]
       $inst swapMaster [[ord::get_db] findMaster $routed_strongest]
-      lappend changed [$inst getName]
     }
     set net [[$inst findITerm A] getNet]
   }
   if {![llength $changed]} {
     puts [format "Routed clock balance: %s at %.3f ns has no buffer left to strengthen" $pin_name $latest]
+    break
+  }
+  # A stronger buffer loads the net above it, which can make other sinks
+  # later. A round that does not bring the latest sink earlier is undone.
+  set now [lindex [routed_core_sinks] 0 0]
+  if {$now >= $latest} {
+    foreach change $changed {
+      lassign $change inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    puts [format "Routed clock balance: strengthening the path to %s left the latest sink at %.3f ns, undone" $pin_name $now]
     break
   }
   incr upsized [llength $changed]

@@ -11,6 +11,10 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 source [file join [file dirname [info script]] link_clocks.tcl]
 detailed_placement
 
+# scan runs that end on a synchronizer's first stage, mended ahead of the
+# repair so that the changed scan paths get their hold repaired too
+source [file join [file dirname [info script]] scan_run_ends.tcl]
+
 repair_timing_helper
 source [file join [file dirname [info script]] capture_data.tcl]
 detailed_placement
