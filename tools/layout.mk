@@ -34,7 +34,8 @@ endef
 LAYOUT_INPUTS_floorplan = $(LAYOUT_CONFIG) $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/pad_ring.tcl \
   flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macro_place.tcl flow/pdn.tcl
 LAYOUT_INPUTS_place = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/lane_regions.tcl flow/lane_regions_remove.tcl
-LAYOUT_INPUTS_cts = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/link_clocks.tcl flow/capture_data.tcl
+LAYOUT_INPUTS_cts = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/link_clocks.tcl flow/capture_data.tcl \
+  flow/scan_run_ends.tcl
 LAYOUT_INPUTS_grt = flow/pre_global_route.tcl flow/clock_balance.tcl flow/shift_clock_legs.tcl flow/post_global_route.tcl \
   flow/capture_data.tcl
 LAYOUT_INPUTS_route = flow/post_detail_route.tcl flow/routed_repair.tcl flow/bond_straps.tcl flow/clock_balance_routed.tcl
