@@ -6,8 +6,10 @@
 # fails: on the four-lane derivative the reset synchronizer of the position
 # link and a Gray pointer synchronizer of FIFO B ended runs. Such a stage
 # changes places with the flop before it in its run, which is on the same
-# tree and placed next to it, and the latch then takes that flop's output
-# and clock. The scan report is rewritten to the new order. On a layout
+# tree and placed next to it, and the latch then takes that flop's output.
+# The latch keeps its clock net, a leaf of the same tree: moved to the other
+# flop's leaf, it gave that leaf a ninth load, over the cells' fanout limit
+# of 8. The scan report is rewritten to the new order. On a layout
 # without such a run nothing changes. This runs once the clock tree is
 # built, ahead of the timing repair, and leaves the placement as it was:
 # mended right after global placement, the same two swaps moved the global
@@ -94,11 +96,9 @@ foreach latch [$block getInsts] {
   [$stage findITerm SCD] disconnect
   [$before findITerm SCD] disconnect
   [$latch findITerm D] disconnect
-  [$latch findITerm GATE_N] disconnect
   [$stage findITerm SCD] connect $into_before
   [$before findITerm SCD] connect $stage_q
   [$latch findITerm D] connect $before_q
-  [$latch findITerm GATE_N] connect [[$before findITerm CLK] getNet]
   lappend swaps [list [$stage getName] [$before getName]]
   puts "Scan run ends: [$stage getName] and [$before getName] change places ahead of [$latch getName]"
 }
@@ -112,6 +112,11 @@ if {[llength $swaps] > 0} {
     lassign $swap stage before
     set stage_line [lsearch -regexp $lines "^\\d+ [regsub -all {[][\\$.]} $stage {\\&}] "]
     set before_line [lsearch -regexp $lines "^\\d+ [regsub -all {[][\\$.]} $before {\\&}] "]
+    # A report that already lists the new order was mended by an earlier run
+    # of this stage on the same placement.
+    if {$stage_line >= 0 && $before_line == $stage_line + 1} {
+      continue
+    }
     if {$stage_line < 0 || $before_line != $stage_line - 1} {
       utl::error FLW 97 "The scan report does not list $before right before $stage."
     }
