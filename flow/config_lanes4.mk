@@ -22,3 +22,7 @@ export SLOT_CORNER_REACH = 180
 # routed wires, down to 0.12 ns over the median sink (the global-route
 # estimate left the lower channel's lanes 0.23 ns later than it showed).
 export ROUTED_CLOCK_LATE_LIMIT = 0.12
+
+# Setup is repaired once more on the extracted routed wires, to 0.15 ns:
+# a solver path (front_channel to op_quad) missed by 0.19 ns at sign-off.
+export ROUTED_SETUP_MARGIN = 0.5
