@@ -393,10 +393,10 @@ from the plan and the requirements alone, before its sources and layout.
        (``doc/floorplan.rst``, "Four-lane derivative"): 400 um channels,
        regions at 0.53 to 0.56, a 334 um slot; the corners where the global
        route overflowed are thinned. The outline stays the 53 % one.
-     - layout run lanes4-01: global route of each placement; the built one
-       ends with 6 tracks over the adjusted capacity, all with free tracks,
-       not the zero asked for; the floorplan check of region density and
-       slot height
+     - layout run lanes4-01: global route of each placement; the built
+       layout ends with 32 tracks over the adjusted capacity, all with free
+       tracks, not the zero asked for; the floorplan check of region density
+       and slot height
    * - L4
      - Rounded up, 63 steps would hold only 26,000 um2 more (2.3 %), and a
        3 % larger netlist would need 64 steps and break the cap.

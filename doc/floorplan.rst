@@ -380,13 +380,16 @@ SLOT_CORNER_REACH). The gap of 300 um between the position SRAMs and the
 bank, the short channel of 80 um and the mouth blockages stay as on the
 chip.
 
-With these settings the global route of the derivative's placement ends
-with 6 gcell edges over their adjusted capacity by one track each, all of
-them with free tracks, against 22 tracks on the two-lane chip; the figure
-of zero that the plan asks for was not reached. The overflow moves by up
-to about 20 tracks between placements that differ only slightly (layout run
-lanes4-01), so it is judged on the placement that is built, which routes
-with no violation.
+With these settings the global route of the derivative's first build of
+this placement ended with 6 gcell edges over their adjusted capacity by one
+track each. The built layout has the same placement, but the scan mending
+and the repairs behind the tree changed a few nets, and its global route
+ends with 31 edges over by 32 tracks in all, every one of them with free
+tracks, against 22 tracks on the two-lane chip; the figure of zero that
+the plan asks for was not reached. The overflow moves by up to about 50
+tracks between layouts that differ only slightly (layout run lanes4-01), so
+it is judged on the layout that is built, which the detailed router
+finishes with no violation.
 
 Lane registers
 ~~~~~~~~~~~~~~

@@ -96,10 +96,39 @@ Built placement
 
 Trial d's settings are ``flow/config_lanes4.mk``, and ``make lanes4-route``
 on four threads rebuilds the same placement (``3_place.def`` identical to
-trial d's). Its routed layout: 0 violations after detailed routing, clock
-skew at the slow corner 0.412 ns (functional) and 0.440 ns (shift),
-insertion 2.870 and 3.052 ns; 0.195 and 0.214 ns of skew at the fast
-corner. The floorplan check passes but for 3 of lane 1's 488 registers,
-up to 13.04 um west of the channel's middle (10 um allowed). Splitting the
-regions with a gap (trial i) keeps every register on its half but routes
-worse, so the finding stands on the built layout.
+trial d's). The layout built on it (commit ``ba26baa``) differs from trial d
+behind the tree:
+
+* The sign-off's crossings check failed on trial d's routed layout: two
+  synchronizer first stages ended scan runs ahead of lockup latches.
+  ``flow/scan_run_ends.tcl`` now swaps each with its second stage behind the
+  tree, ahead of the timing repair (commit ``e87f7d1``); mended right after
+  global placement instead, the same swaps took the global route from 6 to
+  59 tracks. A first version moved the latch to the other flop's clock leaf,
+  which gave that leaf nine loads (electrical check); the latch now keeps
+  its leaf.
+* With those changes the global route ends with 31 edges over their
+  adjusted capacity by 32 tracks, all with free tracks, west of the upper
+  pair's corners, round the lower pair's west end and east of the position
+  SRAMs (picture below, written by ``scripts/congestion_map.py`` from the
+  layout's congestion report). Detailed routing ends with no violation.
+* The routed layout missed setup by 0.188 ns at the sign-off's slow corner
+  on 18 solver endpoints (``front_channel`` to ``op_quad``), where the
+  flow's own extraction still showed more than 0.15 ns. The routed repair
+  now repairs setup once more to a margin of 0.5 ns on the extracted wires,
+  pins' paths left out (commit ``ba26baa``): 16 endpoints, 14 cells made
+  larger, none moved. Sign-off run ``l4_layout3`` on that layout: setup
+  +0.027 ns, hold +0.101 ns; crossings, electrical and clocks pass.
+* The routed clock balance changes nothing on this layout (a round that
+  made the latest sink later was undone). The clock report read, before the
+  setup repair, 0.440 / 0.455 ns of skew at the slow corner (functional /
+  shift), 0.169 / 0.180 ns at the fast one, and an insertion of 2.863 /
+  3.067 ns.
+* The floorplan check passes but for 3 of lane 1's 488 registers, up to
+  13.04 um west of the channel's middle (10 um allowed), on trial d's
+  placement, which the built layout keeps. Splitting the regions with a gap
+  (trial i) keeps every register on its half but routes worse, so the
+  finding stands.
+
+.. image:: img/lanes4_01_congestion.png
+   :width: 50 %
