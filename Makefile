@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/yasp_chip.toml
 
 .DEFAULT_GOAL := gds
-.PHONY: synth place route gds signoff checks-eco checks-lanes4 ci ci-sources ci-early ci-eco ci-lanes4 check-placed pad-table clean
+.PHONY: synth place route gds signoff checks-eco checks-lanes4 ci ci-sources ci-early ci-eco ci-lanes4 check-placed pad-table pad-table-lanes4 clean
 
 # Equivalence comes last, since its rules name the netlists of the others.
 # The layout comes next, since the ECO's include names its results.
@@ -104,9 +104,13 @@ ci-lanes4: lanes4-synth
 	signoff run $(LANES4_SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/ci_lanes4
 	signoff run $(LANES4_SIGNOFF_CONFIG) -j 4 --early $(LANES4_SYNTH_NETLIST) --out build/signoff/early_lanes4
 
-# the pad table of doc/pad_order.rst, from the layout of the latest release
+# the pad table of doc/pad_order.rst, from the layout of release 1.2, and the
+# derivative's from its own layout
 pad-table: eco-layout
 	python3 scripts/pad_order.py $(ECO_RESULTS)/6_final.def doc/pad_table.rst
+
+pad-table-lanes4: lanes4-gds
+	python3 scripts/pad_order.py $(LANES4_RESULTS)/6_final.def doc/pad_table_lanes4.rst
 
 clean: layout-clean equiv-clean synth-clean
 	rm -rf build/signoff

@@ -6,6 +6,9 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 # The hand-off is the layout of the latest release, the ECO scan_done on release 1.1.
 HANDOFF_LAYOUT ?= build/flow/results/ihp-sg13g2/yasp_chip/eco1
 HANDOFF_TIMEOUT ?= 1800
+# the documents' pad table of the same layout: doc/pad_table_lanes4.rst for
+# the four-lane derivative
+HANDOFF_PAD_DOC ?= doc/pad_table.rst
 HANDOFF_CORNERS := slow typ fast
 
 # OpenROAD cannot read the router's .odb, whose schema is newer, so the
@@ -160,8 +163,8 @@ handoff-check: $(HANDOFF_MANIFEST)
 	  done; \
 	done; \
 	readback pads $(HANDOFF_READBACK) READER=pads openroad -no_init -exit scripts/handoff_readback.tcl; \
-	readback pad_table sh -c 'diff doc/pad_table.rst $(HANDOFF_PADS) \
-	  && echo "PASS: readback pad_table: doc/pad_table.rst is the pad table of this layout"'; \
+	readback pad_table sh -c 'diff $(HANDOFF_PAD_DOC) $(HANDOFF_PADS) \
+	  && echo "PASS: readback pad_table: $(HANDOFF_PAD_DOC) is the pad table of this layout"'; \
 	exit $$failed
 
 handoff-clean:
