@@ -24,9 +24,10 @@ gds: layout-gds
 # --release to every sign-off. The sources and netlists are made first, one
 # after another, since the ECO's copy is the derivative's start. Then the
 # two-lane layouts (release 1.1, then the ECO on it) build beside the
-# derivative's, each layout step at the thread count that built it. The three
-# sign-offs then run side by side, each on its own cores, each followed by
-# the own checks on its layout. The target fails at the end if anything
+# derivative's, each layout step at the thread count that built it. The
+# sign-offs then run on two sets of cores: release 1.1's and then the ECO's
+# on one, the derivative's beside them on the other, each followed by the
+# own checks on its layout. The target fails at the end if anything
 # failed, and with --record if runs/signoff.csv lacks a level's figures.
 ECO_CONFIG := signoff/yasp_chip_eco1.toml
 ECO_CHECKS = CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_CHAINS=$(ECO_LAYOUT)/scan_chains.rpt \
@@ -37,8 +38,10 @@ LANES4_CHECKS = CHECK_DEF=$(LANES4_RESULTS)/6_final.def CHECK_CHAINS=$(LANES4_RE
   CHECK_SIGNOFF_RUN=build/signoff/yasp_chip_lanes4 CHECKS_DIR=build/checks/lanes4 XPROP_DIR=build/checks/lanes4/xprop \
   XPROP_RTL="$(LANES4_RTL_FILES)" XPROP_NETLIST=$(LANES4_SYNTH_NETLIST) CLOCK_LIMITS="SKEW_LIMIT=0.5 INSERTION_LIMIT=3.3"
 SIGNOFF_LOGS := build/signoff/logs
-# cores of each sign-off, pinned to its own set where the machine has 15
-SIGNOFF_CORES := 5
+# cores of each sign-off, pinned to its own set where the machine has 15.
+# Two sign-offs run at a time: with three side by side the memory of 47 GB
+# ran out during DRC, and the kernel ended one of them (release 2.0 run).
+SIGNOFF_CORES := 7
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); status=0; \
@@ -58,10 +61,9 @@ signoff:
 	    $(MAKE) --no-print-directory checks "$$@" || echo "LEVEL FAIL: own checks of $$name"; \
 	  } > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
 	}; \
-	level yasp_chip 0-4 $(SIGNOFF_CONFIG) & one=$$!; \
-	level yasp_chip_eco1 5-9 $(ECO_CONFIG) $(ECO_CHECKS) & two=$$!; \
-	level yasp_chip_lanes4 10-14 $(LANES4_SIGNOFF_CONFIG) $(LANES4_CHECKS) & four=$$!; \
-	wait $$one; wait $$two; wait $$four; \
+	{ level yasp_chip 0-6 $(SIGNOFF_CONFIG); level yasp_chip_eco1 0-6 $(ECO_CONFIG) $(ECO_CHECKS); } & two=$$!; \
+	level yasp_chip_lanes4 7-14 $(LANES4_SIGNOFF_CONFIG) $(LANES4_CHECKS) & four=$$!; \
+	wait $$two; wait $$four; \
 	for name in yasp_chip yasp_chip_eco1 yasp_chip_lanes4; do \
 	  echo "== $$name"; grep -E '^(SIGNOFF |PASS: own|FAIL: own|LEVEL FAIL)' $(SIGNOFF_LOGS)/$$name.log; \
 	  grep -q '^LEVEL FAIL' $(SIGNOFF_LOGS)/$$name.log && status=1; \
