@@ -33,6 +33,48 @@ timing models           written again from the ECO's layout
 A host that runs release 1.1 parts and release 1.2 parts tells them apart by
 ``ID`` bits 7:4 and uses SCAN_DONE only on version 2.
 
+The four-lane derivative
+------------------------
+
+``yasp_chip_lanes4`` is release 1.2's function with four fit lanes, a faster
+grade in a die of its own (release 2.0). Its hand-off views come from its
+own layout with ``HANDOFF_LAYOUT=build/flow/results/ihp-sg13g2/yasp_chip/lanes4``
+(``make handoff`` and ``make handoff-check``, with ``HANDOFF_DIR`` a folder
+of its own and ``HANDOFF_PAD_DOC=doc/pad_table_lanes4.rst``). What differs
+for the integrator:
+
+======================= ==========================================================================
+View or pin             Four-lane derivative against release 1.2
+======================= ==========================================================================
+die                     2,631 um square (6,922,161 um2) against 2,571 um; core 1,905.12 um
+                        square, seal ring, bond pads and pad ring built the same way
+pads                    the same 59 pads in the same order on the same edges; the pads of a
+                        link stand at the same 80 um pitch, and the runs and supply pads at the
+                        same fractions of each edge, so the distances between them grow with
+                        the die (``doc/pad_table_lanes4.rst``)
+``ID`` register         reads 0xA524 (version 2, four lanes)
+result latency          at most 6,000 core cycles from a scan's last point to ``irq`` (measured
+                        4,892 in the workload run), against 10,000 (9,008)
+scan chains             four chains of the derivative's own lengths (below)
+power                   not yet measured by a whole sign-off (the run of commit ``ba26baa`` was
+                        ended before its report); the plan expects about a fifth more than
+                        release 1.2's 42.2 mW
+timing models, SPEF     written from the derivative's layout; the link pins' capture table is
+                        ``doc/capture_table_lanes4.rst``
+======================= ==========================================================================
+
+Registers, protocols, modes, supplies, clocks and corners are as for
+release 1.2. A host tells the grades apart by ``ID`` bits 3:0 (lane count).
+
+The scan shift check on the derivative's layout (commit ``ba26baa``) shifts
+the four chains in 2,810, 2,809, 2,811 and 2,810 cycles; a tester uses
+these lengths. The hand-off views of the derivative were read back by
+``make handoff-check`` (every reader passes). Timed in OpenSTA on its
+netlist and SPEF, the slow corner reads -0.171 ns of setup where the
+sign-off's own extraction read +0.027 ns; on release 1.1 the same readback
+read 0.28 ns less than the sign-off too. Judge the derivative's setup on
+the sign-off's figures and keep that gap in mind with the hand-off SPEF.
+
 Views
 -----
 

@@ -24,3 +24,4 @@ layout_13_core_clock,b5103e8,route,0.827,0.000,0.044,22,0,1214686,65479,"tree ev
 release_1_1,b5103e8,signoff,0.827,0.000,0.044,22,0,1214686,65479,"fresh worktree, empty build, --record: SIGNOFF OPEN, 28 pass, mutants open (24 of 30, control 18 of 20); all six own checks pass; hold at fast 44 ps (shift)"
 eco_01_scan_done,19b2641,eco-route,0.396,0.000,0.035,n/a,0,1216400,65687,"ECO scan_done on release 1.1's routed database: 3 changed register pins and 3 new flops, 302 gates copied, 110 removed, 626 nets rerouted by pins (928 by the sign-off); frozen and goals pass; equivalence failed three times before the cones were copied whole (record)"
 release_1_2,19b2641,signoff,0.396,0.000,0.035,22,0,1216400,65687,"fresh worktree, empty build, --record, both levels: release 1.1 SIGNOFF OPEN 28 pass (DEF 987da379 again), ECO SIGNOFF OPEN 29 pass; mutants open at both; all own checks pass on both layouts; hold at fast 35 ps"
+lanes4_01_placement,ba26baa,signoff-partial,0.027,0.000,0.101,32,n/a,,,"four-lane derivative: placement trials at global route (best 6 tracks, built layout 32, all with free tracks); sign-off l4_layout3 setup +0.027 hold +0.101; release 2.0 run ended by the memory limit (runs/release_2_0.rst); own checks all 6 pass"
