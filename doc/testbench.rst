@@ -508,11 +508,15 @@ input of lane 2's cosine and sine  only with the phase generator's enable, as in
 copy gate stuck low                mode; no functional run sees it. A scan capture pattern
                                    through the copy registers would, which is a test of the
                                    scan patterns, not of this bench.
-``yasp_accumulator.sv:41``, bit 26 New with four lanes: the two-slot accumulator of the phase
-of the zero that starts a pass's   generator serves only the four-lane configuration. Not
-basis sum                          analysed in this work. The first step is a proof with
-                                   more time than the sign-off's 20 s; if it is observable,
-                                   the case that shows it is the test to add.
+``yasp_accumulator.sv:41``, bit 26 Argued equivalent. The mutant starts only the cosine sum Sc
+of the zero that starts a pass's   of the phase generator's two-slot bank (four lanes only) at
+basis sum                          2^26. The ring adds modulo 2^40, so bits 25:0 never change,
+                                   and the solver loads Sc as ``sum_value[24:0]`` alone (the
+                                   upper-bit path ``op_quad`` is enabled only for the product
+                                   sums). A copy of the RTL with this mutant ran all twelve
+                                   runs with the solver's fetches printed: only Sc's fetches
+                                   differ, by exactly 2^26, and every result word matches.
+                                   No run at the pins can catch it.
 ================================== ============================================================
 
 The bench is not changed for the derivative, so these stand as listed
