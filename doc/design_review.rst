@@ -381,7 +381,7 @@ from the plan and the requirements alone, before its sources and layout.
        paths were the lane products from the shared registers (-0.083 ns to
        lane 2), so the derivative's patch gives each lane its own copy.
      - layout run lanes4-01 (placed paths before and after the copies); both
-       released DEF digests in the release run
+       released DEF digests rebuilt in the release 2.0 run
    * - L3
      - At 63 steps the two channels and the slot share 1,138 um; with scan
        an order needs about 136,000 um2, so 50 % regions need 460 um
@@ -414,4 +414,5 @@ from the plan and the requirements alone, before its sources and layout.
        built it; only the scheduling of the sign-offs changes (``make
        signoff``), and the command's time is measured.
      - one ``make signoff`` from a clean checkout, with both released DEF
-       digests compared and its time recorded (release run of release 2.0)
+       digests compared and its time recorded (``runs/release_2_0.rst``:
+       both digests rebuilt, layouts in 29 minutes, 241 minutes in all)

@@ -56,9 +56,9 @@ pads                    the same 59 pads in the same order on the same edges; th
 result latency          at most 6,000 core cycles from a scan's last point to ``irq`` (measured
                         4,892 in the workload run), against 10,000 (9,008)
 scan chains             four chains of the derivative's own lengths (below)
-power                   not yet measured by a whole sign-off (the run of commit ``ba26baa`` was
-                        ended before its report); the plan expects about a fifth more than
-                        release 1.2's 42.2 mW
+power                   38.4 mW at the typical corner in the workload run (sign-off ``power``,
+                        release 2.0 run), against 42.2 mW for release 1.2; both are averages
+                        over the whole workload run
 timing models, SPEF     written from the derivative's layout; the link pins' capture table is
                         ``doc/capture_table_lanes4.rst``
 ======================= ==========================================================================
@@ -66,7 +66,7 @@ timing models, SPEF     written from the derivative's layout; the link pins' cap
 Registers, protocols, modes, supplies, clocks and corners are as for
 release 1.2. A host tells the grades apart by ``ID`` bits 3:0 (lane count).
 
-The scan shift check on the derivative's layout (commit ``ba26baa``) shifts
+The scan shift check on the derivative's layout (release 2.0 run) shifts
 the four chains in 2,810, 2,809, 2,811 and 2,810 cycles; a tester uses
 these lengths. The hand-off views of the derivative were read back by
 ``make handoff-check`` (every reader passes). Timed in OpenSTA on its

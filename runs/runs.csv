@@ -25,3 +25,4 @@ release_1_1,b5103e8,signoff,0.827,0.000,0.044,22,0,1214686,65479,"fresh worktree
 eco_01_scan_done,19b2641,eco-route,0.396,0.000,0.035,n/a,0,1216400,65687,"ECO scan_done on release 1.1's routed database: 3 changed register pins and 3 new flops, 302 gates copied, 110 removed, 626 nets rerouted by pins (928 by the sign-off); frozen and goals pass; equivalence failed three times before the cones were copied whole (record)"
 release_1_2,19b2641,signoff,0.396,0.000,0.035,22,0,1216400,65687,"fresh worktree, empty build, --record, both levels: release 1.1 SIGNOFF OPEN 28 pass (DEF 987da379 again), ECO SIGNOFF OPEN 29 pass; mutants open at both; all own checks pass on both layouts; hold at fast 35 ps"
 lanes4_01_placement,ba26baa,signoff-partial,0.027,0.000,0.101,32,n/a,,,"four-lane derivative: placement trials at global route (best 6 tracks, built layout 32, all with free tracks); sign-off l4_layout3 setup +0.027 hold +0.101; release 2.0 run ended by the memory limit (runs/release_2_0.rst); own checks all 6 pass"
+release_2_0,fe9e6fd,signoff,0.027,0.000,0.101,32,0,1343541,75454,"fresh worktree, empty build, --record, three levels in 241 min (two sign-offs at a time, peak memory 42.2 GB): yasp_chip SIGNOFF OPEN 28 pass (DEF 987da379), eco1 SIGNOFF OPEN 29 pass (DEF 61d92672), lanes4 SIGNOFF OPEN 28 pass with goals (DEF becaa1d0); mutants open at all three; all own checks pass on all three; derivative hand-off views read back"

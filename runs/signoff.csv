@@ -31,3 +31,19 @@ yasp_chip_eco1,setup_slack_ns,0.395953
 yasp_chip_eco1,synth_cells,48065
 yasp_chip_eco1,timed_endpoints,49409
 yasp_chip_eco1,wire_length_um,3.7526e+06
+yasp_chip_lanes4,bench_fit_lanes,4
+yasp_chip_lanes4,bench_result_cycles,4892
+yasp_chip_lanes4,cell_area_um2,1.34354e+06
+yasp_chip_lanes4,core_area_um2,3.62948e+06
+yasp_chip_lanes4,die_area_um2,6.92216e+06
+yasp_chip_lanes4,excepted_endpoints,8933
+yasp_chip_lanes4,exceptions,18
+yasp_chip_lanes4,hold_slack_ns,0.100908
+yasp_chip_lanes4,max_delays_ns,58.695
+yasp_chip_lanes4,period_ns,8.695
+yasp_chip_lanes4,power_mw,38.3725
+yasp_chip_lanes4,result_latency_margin,-1108
+yasp_chip_lanes4,setup_slack_ns,0.02692
+yasp_chip_lanes4,synth_cells,56748
+yasp_chip_lanes4,timed_endpoints,51534
+yasp_chip_lanes4,wire_length_um,4.47121e+06
