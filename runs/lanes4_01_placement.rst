@@ -129,6 +129,9 @@ behind the tree:
   placement, which the built layout keeps. Splitting the regions with a gap
   (trial i) keeps every register on its half but routes worse, so the
   finding stands.
+* The release 2.0 run rebuilt this layout from a fresh worktree of commit
+  ``fe9e6fd`` to the same DEF (``becaa1d0d05e82f1...``) and signed it off
+  with mutants the one open item (``runs/release_2_0.rst``).
 
 .. image:: img/lanes4_01_congestion.png
    :width: 50 %
