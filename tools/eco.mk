@@ -113,7 +113,7 @@ $(ECO_LAYOUT)/eco_1_patch.odb: $(ECO_LAYOUT)/eco_1_patch.inputs
 	  ECO_OUTPUT=$(abspath $@),eco_1_patch,4)
 
 # Repair: setup and slew at the slow corner, hold at the fast one in each mode.
-ECO_REPAIR_INPUTS = flow/eco_repair.tcl flow/eco_load.tcl
+ECO_REPAIR_INPUTS = flow/eco_repair.tcl flow/eco_load.tcl flow/corners.tcl
 
 $(ECO_LAYOUT)/eco_2_setup.inputs: $(ECO_LAYOUT)/eco_1_patch.odb FORCE
 	$(call eco_stamp,$< $(ECO_REPAIR_INPUTS) flow/yasp_func.sdc)

@@ -38,7 +38,7 @@ LAYOUT_INPUTS_cts = flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/
   flow/scan_run_ends.tcl
 LAYOUT_INPUTS_grt = flow/pre_global_route.tcl flow/clock_balance.tcl flow/shift_clock_legs.tcl flow/post_global_route.tcl \
   flow/capture_data.tcl
-LAYOUT_INPUTS_route = flow/post_detail_route.tcl flow/routed_repair.tcl flow/bond_straps.tcl flow/clock_balance_routed.tcl
+LAYOUT_INPUTS_route = flow/post_detail_route.tcl flow/routed_repair.tcl flow/corners.tcl flow/bond_straps.tcl flow/clock_balance_routed.tcl
 LAYOUT_INPUTS_fill = $(LAYOUT_FILL_SCRIPT)
 
 layout-inputs:
