@@ -36,7 +36,8 @@ ECO_CHECKS = CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_CHAINS=$(ECO_LAYOUT)/sca
 LANES4_SIGNOFF_CONFIG := signoff/yasp_chip_lanes4.toml
 LANES4_CHECKS = CHECK_DEF=$(LANES4_RESULTS)/6_final.def CHECK_CHAINS=$(LANES4_REPORTS)/scan_chains.rpt \
   CHECK_SIGNOFF_RUN=build/signoff/yasp_chip_lanes4 CHECKS_DIR=build/checks/lanes4 XPROP_DIR=build/checks/lanes4/xprop \
-  XPROP_RTL="$(LANES4_RTL_FILES)" XPROP_NETLIST=$(LANES4_SYNTH_NETLIST) CLOCK_LIMITS="SKEW_LIMIT=0.5 INSERTION_LIMIT=3.3"
+  XPROP_RTL="$(LANES4_RTL_FILES)" XPROP_NETLIST=$(LANES4_SYNTH_NETLIST) CLOCK_LIMITS="SKEW_LIMIT=0.5 INSERTION_LIMIT=3.3" \
+  LISTED_CHECKS=lanes4-check
 SIGNOFF_LOGS := build/signoff/logs
 # cores of each sign-off, pinned to its own set where the machine has 15.
 # Two sign-offs run at a time: with three side by side the memory of 47 GB
@@ -65,7 +66,7 @@ signoff:
 	level yasp_chip_lanes4 7-14 $(LANES4_SIGNOFF_CONFIG) $(LANES4_CHECKS) & four=$$!; \
 	wait $$two; wait $$four; \
 	for name in yasp_chip yasp_chip_eco1 yasp_chip_lanes4; do \
-	  echo "== $$name"; grep -E '^(SIGNOFF |PASS: own|FAIL: own|LEVEL FAIL)' $(SIGNOFF_LOGS)/$$name.log; \
+	  echo "== $$name"; grep -E '^(SIGNOFF |PASS: own|OPEN: own|FAIL: own|LEVEL FAIL)' $(SIGNOFF_LOGS)/$$name.log; \
 	  grep -q '^LEVEL FAIL' $(SIGNOFF_LOGS)/$$name.log && status=1; \
 	  grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOGS)/$$name.log || { echo "LEVEL FAIL: no verdict of $$name"; status=1; }; \
 	  case " $(SIGNOFF_ARGS) " in *" --record "*) \

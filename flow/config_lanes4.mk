@@ -23,6 +23,14 @@ export SLOT_CORNER_REACH = 180
 # estimate left the lower channel's lanes 0.23 ns later than it showed).
 export ROUTED_CLOCK_LATE_LIMIT = 0.12
 
-# Setup is repaired once more on the extracted routed wires, to 0.15 ns:
-# a solver path (front_channel to op_quad) missed by 0.19 ns at sign-off.
-export ROUTED_SETUP_MARGIN = 0.5
+# Setup and hold are repaired once more on the routed wires, extracted and
+# scaled for each corner as the sign-off does it (flow/corners.tcl), so the
+# margins only cover what the later steps change. On the release 2.0
+# layout the router's timer on the sign-off's own SPEF read the sign-off's
+# worst slack to the picosecond, and on the first layout repaired this way
+# the worst setup slack moved by 1 ps from the repair to the routed chip
+# (runs/rc_correlation.rst). The hold margin is the chip's 0.05 ns of
+# clock uncertainty again.
+export ROUTED_SIGNOFF_RC = 1
+export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.05

@@ -21,9 +21,11 @@ foreach inst [$block getInsts] {
 }
 
 # The routed nets are extracted; the ECO's new nets have no wires yet and
-# count with their pins alone.
+# count with their pins alone. The ECO of release 1.2 keeps the router's own
+# extraction at nominal, so that it rebuilds to the same layout.
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+source [file join [file dirname [info script]] corners.tcl]
+corners::extract_released
 
 proc eco_slack_report {when} {
   foreach corner [sta::corners] {

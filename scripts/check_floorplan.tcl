@@ -774,8 +774,8 @@ if {$in_chains != $scan_flops} {
 }
 
 if {$violations > 0} {
-  puts "check_floorplan: $violations violations"
+  puts "FAIL: floorplan check, $violations violations"
   exit 1
 }
-puts "check_floorplan: passed"
+puts "PASS: floorplan check"
 exit 0

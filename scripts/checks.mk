@@ -10,16 +10,42 @@ CHECK_TIMEOUT ?= 1800
 
 # Every own check runs to its verdict, and the target fails at the end if
 # any of them failed. The four-state check comes from the simulator's
-# include.
+# include. A level adds checks of its own through LISTED_CHECKS, each a
+# make target. One of those that fails stays open instead, where
+# signoff/pending has a row under its name that quotes every finding of its
+# log word for word, so a new or changed finding fails the target.
 OWN_CHECKS := check-capture check-clocks check-utilization check-ir-em check-scan check-xprop
+LISTED_CHECKS ?=
 
 checks:
-	@failed=; \
+	@failed=; open=; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	mkdir -p $(CHECKS_DIR); \
+	for check in $(LISTED_CHECKS); do \
+	  log=$(CHECKS_DIR)/$$check.log; status=0; \
+	  timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory $$check > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep -E '^(PASS|FAIL):' $$log | tail -n 1); \
+	  row=$$(grep "^$$check " signoff/pending || true); \
+	  if [ $$status -eq 0 ] && [ "$${verdict%%:*}" = PASS ]; then \
+	    echo "$$verdict"; [ -z "$$row" ] || echo "note: signoff/pending lists $$check, which passes now"; continue; \
+	  fi; \
+	  echo "$${verdict:-FAIL: $$check ended with exit $$status and no verdict}"; echo "see $$log"; \
+	  findings=$$(grep '^FAIL: ' $$log | grep -vxF -- "$$verdict" | sed 's/^FAIL: //'); \
+	  quoted=$$( [ -n "$$row" ] && [ -n "$$findings" ] && [ "$${verdict%%:*}" = FAIL ] && \
+	    printf '%s\n' "$$findings" | while IFS= read -r finding; do \
+	      printf '%s' "$$row" | grep -qF -- "$$finding" || echo no; done ); \
+	  if [ -n "$$row" ] && [ -n "$$findings" ] && [ "$${verdict%%:*}" = FAIL ] && [ -z "$$quoted" ]; then \
+	    echo "open: $$check, every finding listed in signoff/pending"; open="$$open $$check"; \
+	  else \
+	    failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	total=$$(( $(words $(OWN_CHECKS) $(LISTED_CHECKS)) )); \
 	if [ -n "$$failed" ]; then echo "FAIL: own checks:$$failed"; exit 1; fi; \
-	echo "PASS: own checks, all $(words $(OWN_CHECKS))"
+	if [ -n "$$open" ]; then echo "OPEN: own checks, $$(( total - $$(echo $$open | wc -w) )) of $$total pass, listed in signoff/pending:$$open"; exit 0; fi; \
+	echo "PASS: own checks, all $$total"
 
 # A shell function that runs a check into its log and prints the verdict. A
 # check passes only with exit 0 and a PASS line, so a crash, a time-out or a

@@ -17,25 +17,8 @@ if {[catch {
   # views of the corner
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  switch -- $corner {
-    slow {
-      set libs [list sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-        sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
-      set rc_factor 1.11
-    }
-    fast {
-      set libs [list sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-        sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
-      set rc_factor 0.89
-    }
-    default {
-      error "unknown corner $corner, not slow or fast"
-    }
-  }
+  source flow/corners.tcl
+  set libs [corners::liberty $corner]
   foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
                  $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef \
                  $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
@@ -44,7 +27,7 @@ if {[catch {
   }
   suppress_message STA 1212
   foreach lib $libs {
-    read_liberty $kit/$lib
+    read_liberty $lib
   }
   if {![file readable $::env(DEF_FILE)]} {
     error "no layout $::env(DEF_FILE)"
@@ -88,9 +71,10 @@ if {[catch {
     read_spef $spef
     set parasitics "SPEF $spef"
   } elseif {$routed} {
-    # The extraction rules are nominal. The slow corner takes them 11% up
-    # and the fast one 11% down, as the sign-off's max and min RC do. An
-    # extraction newer than the layout is reused by the other checks.
+    # The wires are extracted as the sign-off extracts them
+    # (flow/corners.tcl), once for every check of the same layout, and
+    # each corner reads its own copy.
+    set nominal $out_dir/extracted_nominal.spef
     set spef $out_dir/extracted_$corner.spef
 
     # A net that shares its name with an instance, such as a clock root
@@ -101,16 +85,15 @@ if {[catch {
         $net rename "[$net getName]_net"
       }
     }
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(DEF_FILE)]} {
-      file mkdir $out_dir
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-      adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
-      write_spef $spef.[pid]
+    if {![file exists $nominal] || [file mtime $nominal] < [file mtime $::env(DEF_FILE)]} {
+      corners::extract $nominal
+    }
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $nominal]} {
+      corners::corner_spef $nominal $corner $spef.[pid]
       file rename -force $spef.[pid] $spef
     }
     read_spef $spef
-    set parasitics "extracted with RC x $rc_factor"
+    set parasitics "extracted as the sign-off, capacitance x [corners::scale $corner]"
   } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement

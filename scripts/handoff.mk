@@ -6,6 +6,10 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 # The hand-off is the layout of the latest release, the ECO scan_done on release 1.1.
 HANDOFF_LAYOUT ?= build/flow/results/ihp-sg13g2/yasp_chip/eco1
 HANDOFF_TIMEOUT ?= 1800
+# The timing readback must give the sign-off's worst slack of the same
+# layout in every mode and corner, within the tolerance (ns).
+HANDOFF_SIGNOFF ?= build/signoff/yasp_chip_eco1/report.json
+HANDOFF_SLACK_TOLERANCE ?= 0.010
 # the documents' pad table of the same layout: doc/pad_table_lanes4.rst for
 # the four-lane derivative
 HANDOFF_PAD_DOC ?= doc/pad_table.rst
@@ -49,7 +53,7 @@ handoff-manifest: $(HANDOFF_MANIFEST)
 # stamps. The stamps are also written under make -n, so that a dry run
 # reads the same stamps as a real one.
 HANDOFF_STAMPS = $(HANDOFF_DIR)/inputs
-HANDOFF_INPUTS = $(HANDOFF_DEF) $(HANDOFF_FILL_GDS) scripts/handoff_views.tcl scripts/pad_order.py \
+HANDOFF_INPUTS = $(HANDOFF_DEF) $(HANDOFF_FILL_GDS) scripts/handoff_views.tcl flow/corners.tcl scripts/pad_order.py \
   flow/yasp_func.sdc flow/yasp_shift.sdc
 handoff_input = $(HANDOFF_STAMPS)/$(notdir $(1)).sha256
 
@@ -62,7 +66,8 @@ endef
 
 $(foreach input,$(HANDOFF_INPUTS),$(eval $(call handoff_stamp,$(input))))
 
-HANDOFF_SESSION_INPUTS = $(call handoff_input,$(HANDOFF_DEF)) $(call handoff_input,scripts/handoff_views.tcl)
+HANDOFF_SESSION_INPUTS = $(call handoff_input,$(HANDOFF_DEF)) $(call handoff_input,scripts/handoff_views.tcl) \
+  $(call handoff_input,flow/corners.tcl)
 
 # One OpenROAD session with its log: $(1) names the log, $(2) gives the
 # session's own variables.
@@ -154,10 +159,12 @@ handoff-check: $(HANDOFF_MANIFEST)
 	  openroad -no_init -exit scripts/handoff_readback.tcl; \
 	readback netlist_pg $(HANDOFF_READBACK) READER=netlist NETLIST=yasp_chip_pg.v SUPPLIES=1 \
 	  openroad -no_init -exit scripts/handoff_readback.tcl; \
+	layout=$$(sha256sum < $(HANDOFF_DEF)); \
 	for corner in $(HANDOFF_CORNERS); do \
-	  readback timing_$$corner $(HANDOFF_READBACK) READER=timing CORNER=$$corner \
-	    sta -no_init -no_splash -threads 4 -exit scripts/handoff_readback.tcl; \
 	  for mode in func shift; do \
+	    readback timing_$${mode}_$$corner $(HANDOFF_READBACK) READER=timing MODE=$$mode CORNER=$$corner \
+	      SIGNOFF_REPORT=$(HANDOFF_SIGNOFF) SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) LAYOUT_DIGEST=$${layout%% *} \
+	      sta -no_init -no_splash -threads 4 -exit scripts/handoff_readback.tcl; \
 	    readback model_$${mode}_$$corner $(HANDOFF_READBACK) READER=model MODE=$$mode CORNER=$$corner \
 	      sta -no_init -no_splash -exit scripts/handoff_readback.tcl; \
 	  done; \

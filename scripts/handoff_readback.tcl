@@ -4,6 +4,7 @@ set reader $::env(READER)
 set view_dir $::env(VIEW_DIR)
 set def_file $::env(DEF_FILE)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/corners.tcl
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 proc fail {message} {
@@ -66,27 +67,10 @@ proc report_boundary {} {
 }
 
 proc corner_libs {corner} {
-  switch -- $corner {
-    slow {
-      return [list sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-        sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
-    }
-    typ {
-      return [list sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-        sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
-    }
-    fast {
-      return [list sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-        sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
-    }
+  if {[catch {corners::liberty $corner} libs]} {
+    fail $libs
   }
-  fail "unknown corner '$corner', not slow, typ or fast"
+  return $libs
 }
 
 # A mode's constraints as the timing models were written from them, without
@@ -289,16 +273,19 @@ switch -- $reader {
   }
 
   timing {
-    # the netlist with the kit's Liberty and the SPEF of one corner, in OpenSTA
+    # the netlist with the kit's Liberty, the SPEF of one corner and a
+    # mode's SDC as delivered, in OpenSTA, read in the sign-off's order
     set corner $::env(CORNER)
+    set mode $::env(MODE)
     set libs [corner_libs $corner]
     set netlist $view_dir/yasp_chip.v
     set spef $view_dir/yasp_chip_$corner.spef
-    foreach path [list {*}[lmap lib $libs {set lib $kit/$lib}] $netlist $spef] {
+    set sdc_file $view_dir/yasp_chip_$mode.sdc
+    foreach path [list {*}$libs $netlist $spef $sdc_file] {
       require_input $path
     }
     foreach lib $libs {
-      read_liberty $kit/$lib
+      read_liberty $lib
     }
     read_verilog $netlist
     link_design yasp_chip
@@ -311,16 +298,48 @@ switch -- $reader {
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
       fail "no annotation report"
     }
-    read_mode_sdc func $view_dir/readback
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
     set setup [worst -path_delay max]
     set hold [worst -path_delay min]
-    puts "worst slack, func: setup $setup, hold $hold"
-    report_boundary
+    puts "worst slack, $mode $corner: setup $setup, hold $hold"
+    if {$mode eq "func"} {
+      report_boundary
+    }
     if {$unannotated + $partial > 0} {
       fail "$unannotated nets unannotated and $partial partially annotated from $spef"
     }
-    puts "PASS: readback timing $corner: every driver annotated from [file tail $spef],\
-      setup $setup ns, hold $hold ns"
+
+    # The same slack as the sign-off's report of this layout, within the
+    # tolerance. A report of another layout is refused.
+    set report_file $::env(SIGNOFF_REPORT)
+    set tolerance $::env(SLACK_TOLERANCE)
+    require_input $report_file
+    set file [open $report_file r]
+    set report [read $file]
+    close $file
+    if {[string first "\"$::env(LAYOUT_DIGEST)\"" $report] < 0} {
+      fail "$report_file is not the sign-off of this layout (DEF sha256 $::env(LAYOUT_DIGEST))"
+    }
+    set corner_name [file rootname [file tail [lindex $libs 0]]]
+    regsub {^sg13g2_stdcell_} $corner_name {} corner_name
+    set misses {}
+    foreach {check ours} [list setup $setup hold $hold] {
+      set key ${check}_slack_${mode}_${corner_name}_ns
+      if {![regexp "\"$key\": (-?\[0-9.eE+-\]+)" $report -> theirs]} {
+        fail "$report_file has no figure $key"
+      }
+      set delta [expr {$ours - $theirs}]
+      puts [format "%s %s %s: readback %.3f, sign-off %.3f, difference %+.3f ns" $mode $corner $check $ours $theirs $delta]
+      if {abs($delta) > $tolerance} {
+        lappend misses $check
+      }
+    }
+    if {[llength $misses]} {
+      fail "$mode $corner: [join $misses { and }] differ from the sign-off by more than $tolerance ns"
+    }
+    puts "PASS: readback timing $mode $corner: every driver annotated from [file tail $spef],\
+      setup $setup ns, hold $hold ns, within $tolerance ns of the sign-off"
   }
 
   model {

@@ -48,44 +48,16 @@ foreach lef $lefs {
 # corner views
 if {$view eq "timing"} {
   set corner $::env(CORNER)
-  switch -- $corner {
-    slow {
-      set libs [list sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-        sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
-      set library_corner slow_1p08V_125C
-      set rc_factor 1.11
-    }
-    typ {
-      set libs [list sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-        sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
-      set library_corner typ_1p20V_25C
-      set rc_factor 1.00
-    }
-    fast {
-      # The kit characterizes its SRAMs at -55 C for the fast corner.
-      set libs [list sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-        sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-        sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
-      set library_corner fast_1p32V_m40C
-      set rc_factor 0.89
-    }
-    default {
-      error "unknown corner '$corner', not slow, typ or fast"
-    }
-  }
+  source flow/corners.tcl
+  set libs [corners::liberty $corner]
+  set library_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
   set mode $::env(MODE)
   if {$mode ni {func shift}} {
     error "unknown mode '$mode', not func or shift"
   }
   set library_name yasp_chip_${mode}_$library_corner
   set sdc_file $::env(SDC_FILE)
-  set rules $platform/IHP_rcx_patterns.rules
-  foreach path [list {*}[lmap lib $libs {set lib $kit/$lib}] $sdc_file $rules] {
+  foreach path [list {*}$libs $sdc_file] {
     require_input $path
   }
   # The shift model reuses the parasitics that the functional session
@@ -105,7 +77,7 @@ foreach lef $lefs {
 if {$view eq "timing"} {
   suppress_message STA 1212
   foreach lib $libs {
-    read_liberty $kit/$lib
+    read_liberty $lib
   }
   set loaded [lsort [lmap library [get_libs *] {get_name $library}]]
   puts "Liberty in this session: [join $loaded {, }]"
@@ -239,13 +211,12 @@ if {$mode eq "func"} {
   if {!$routed} {
     error "$def_file has no routed signal nets"
   }
-  # The rules are nominal. They are scaled as the sign-off's RC corners are,
-  # 11% up at the slow corner and 11% down at the fast one.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
+  # The wires are extracted as the sign-off extracts them, and the corner's
+  # SPEF differs from the nominal one only in its capacitance unit.
+  set nominal $work_dir/yasp_chip_nominal_$corner.spef
+  corners::extract $nominal
   set spef_file $out_dir/yasp_chip_$corner.spef
-  write_spef $spef_file.partial
+  corners::corner_spef $nominal $corner $spef_file.partial
   finish_view $spef_file.partial $spef_file "*SPEF"
 }
 read_spef $spef_file
