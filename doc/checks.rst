@@ -28,6 +28,20 @@ Target                    Check                            Limit                
 ``check-xprop``           control outputs after reset      never X or Z         requirements, verification
 ========================= ================================ ==================== =============================
 
+A level can add checks of its own by ``LISTED_CHECKS``, each a make
+target. The derivative adds ``lanes4-check``, the floorplan check of its
+placement by its own rules. Such a check that fails is reported as open,
+and does not fail the target, only where ``signoff/pending`` has a row
+under the check's name that quotes every finding of its log word for word.
+A new finding, a changed figure or a check that stops without its own
+verdict still fails.
+
+``scripts/routed_timing.tcl`` times a routed DEF as the sign-off does, one
+mode and corner per session (``MODE``, ``CORNER``, ``OUT_DIR``), and writes
+every endpoint's slack. On the release 2.0 layout of the derivative it
+gave the sign-off's worst setup and hold slack in both modes at both
+corners to the picosecond. We use it to judge a layout before its sign-off.
+
 The layout checks take the routed DEF of the base variant unless told
 otherwise:
 
@@ -64,15 +78,19 @@ are not compared with each other, because each has its own clock branch and
 data delay.
 
 Parasitics come from ``SPEF_FILE`` when it is set. Otherwise a routed layout
-is extracted with the platform's rules, scaled by 1.11 at the slow corner
-and 0.89 at the fast one, as the sign-off's max and min RC corners are. The
-extraction is kept in ``build/checks/extracted_CORNER.spef`` and reused by
-the clock check while it is newer than the DEF. A placed layout gets the
+is extracted as the sign-off extracts it, with the sign-off's Liberty, both
+from ``flow/corners.tcl`` (nominal rules, the technology LEF's via
+resistance, capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast one; doc/integration.rst, "Corners and sign-off"). The nominal
+extraction is kept in ``build/checks/extracted_nominal.spef``, each
+corner's copy in ``extracted_CORNER.spef``, and both are reused by the
+clock check while they are newer than the DEF. A placed layout gets the
 placement estimate and ideal clocks, which is only good for trying the
 script. Note that a net named exactly like an instance (the link clock root
 buffers and their outputs) reads back from SPEF as that instance's pins and
 loses its parasitics, so the script renames such nets in its own session
-before extracting.
+before extracting. The sign-off does not rename them, so on those few nets
+its delays can differ from these checks'.
 
 Each session writes its rows to ``build/checks/capture_CORNER.tsv`` and then
 ``build/checks/capture_table.rst`` from the corners that were run on the

@@ -187,7 +187,12 @@ if {$corner eq "document"} {
   puts $file "   from $commit_text and the routed layout"
   puts $file "   of DEF SHA-256 $layout. Do not edit.\n"
   puts $file "Link capture table\n------------------\n"
-  if {[regexp {^extracted with (.*)$} [dict get $parasitics slow] -> slow_rc]
+  if {[regexp {^extracted as the sign-off, capacitance (x [0-9.]+)$} [dict get $parasitics slow] -> slow_rc]
+      && [regexp {^extracted as the sign-off, capacitance (x [0-9.]+)$} [dict get $parasitics fast] -> fast_rc]} {
+    set source "Parasitics were extracted from the layout as the sign-off extracts\
+      them (``flow/corners.tcl``), with capacitance $slow_rc at the slow corner and\
+      $fast_rc at the fast corner."
+  } elseif {[regexp {^extracted with (.*)$} [dict get $parasitics slow] -> slow_rc]
       && [regexp {^extracted with (.*)$} [dict get $parasitics fast] -> fast_rc]} {
     set source "Parasitics were extracted from the layout with $slow_rc at the slow\
       corner and $fast_rc at the fast corner."
