@@ -70,10 +70,9 @@ The scan shift check on the derivative's layout (release 2.0 run) shifts
 the four chains in 2,810, 2,809, 2,811 and 2,810 cycles; a tester uses
 these lengths. The hand-off views of the derivative were read back by
 ``make handoff-check`` (every reader passes). Timed in OpenSTA on its
-netlist and SPEF, the slow corner reads -0.171 ns of setup where the
-sign-off's own extraction read +0.027 ns; on release 1.1 the same readback
-read 0.28 ns less than the sign-off too. Judge the derivative's setup on
-the sign-off's figures and keep that gap in mind with the hand-off SPEF.
+netlist, SPEF and SDC with the Liberty of the table in "Corners and
+sign-off", the views give the sign-off's worst setup and hold slack in
+both modes at every corner within 10 ps, and the readback fails otherwise.
 
 Views
 -----
@@ -111,8 +110,8 @@ when it is complete. A delivery can be checked in its folder with
 
 Each corner has sessions of its own, which load only that corner's
 Liberty, and each session lists the libraries it holds in its log. The
-functional session extracts the layout, scales the parasitics, writes the
-SPEF, reads it back and writes the functional model. The shift session
+functional session extracts the layout, writes the corner's SPEF (see
+"Corners and sign-off"), reads it back and writes the functional model. The shift session
 reads the same SPEF and writes the shift model. We keep the corners apart
 because a session with several corners loaded gives the fast model the slow
 delays, which would hide hold misses at the board.
@@ -229,24 +228,38 @@ be held high while the chains shift.
 Corners and sign-off
 --------------------
 
-====== ===================== ========================= ===================== ========
-Corner Cells                 Pads                      SRAMs                 RC scale
-====== ===================== ========================= ===================== ========
-slow   ``slow_1p08V_125C``   ``slow_1p08V_3p0V_125C``  ``slow_1p08V_125C``   1.11
-typ    ``typ_1p20V_25C``     ``typ_1p2V_3p3V_25C``     ``typ_1p20V_25C``     1.00
-fast   ``fast_1p32V_m40C``   ``fast_1p32V_3p6V_m40C``  ``fast_1p32V_m55C``   0.89
-====== ===================== ========================= ===================== ========
+====== ===================== ========================= ===================== =============
+Corner Cells                 Pads                      SRAMs                 Capacitance
+====== ===================== ========================= ===================== =============
+slow   ``slow_1p08V_125C``   ``slow_1p08V_3p0V_125C``  ``slow_1p08V_125C``   x 1.12
+typ    ``typ_1p20V_25C``     ``typ_1p2V_3p3V_25C``     ``typ_1p20V_25C``     x 1.00
+fast   ``fast_1p32V_m40C``   ``fast_1p32V_3p6V_m40C``  ``fast_1p32V_m55C``   x 0.88
+====== ===================== ========================= ===================== =============
 
-Each corner loads the kit's own Liberty from ``$PDK_ROOT/ihp-sg13g2/libs.ref``,
-and the table gives the end of each file name. The cells' files begin with
-``sg13g2_stdcell_``, the pads' with ``sg13g2_io_`` and the SRAMs' with
-``RM_IHPSG13_1P_512x64_c2_bm_bist_`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist_``.
-Note that the kit characterizes its SRAMs at -55 C for the fast corner,
-while the cells and pads are at -40 C. The parasitics come from OpenROAD's
-extractor with the pattern rules of the IHP SG13G2 platform in the OpenROAD
-flow scripts. The rules are nominal, so resistance and both kinds of
-capacitance are scaled by the factor in the table, as the sign-off's max and
-min RC corners are.
+Each corner loads the Liberty that the sign-off times with, and the table
+gives the end of each file name. The cells' files (``sg13g2_stdcell_``)
+come from the IHP SG13G2 platform of the OpenROAD flow scripts
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3). The pads'
+(``sg13g2_io_``) and the SRAMs' (``RM_IHPSG13_1P_512x64_c2_bm_bist_`` and
+``RM_IHPSG13_1P_512x32_c2_bm_bist_``) come from the kit,
+``$PDK_ROOT/ihp-sg13g2/libs.ref``. Note that the kit's own cell Liberty is
+revision 0.1.4, which reads slower: release 2.0's hand-off netlist, timed
+with it, read 0.198 ns less setup slack than the sign-off on its worst
+path, almost all of it from the cells' Liberty (runs/rc_correlation.rst).
+Use the platform's files to reproduce the figures of this document. The
+kit characterizes its SRAMs at -55 C for the fast corner, while the cells
+and pads are at -40 C.
+
+The parasitics come from OpenROAD's extractor with the kit's nominal pattern
+rules (``IHP_rcx_patterns.rules``), each via taking the resistance of its
+cut layer in the technology LEF: 22 ohm for a contact, 20 ohm for Via1 to
+Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2. Each corner's SPEF is that
+one extraction with its capacitance unit scaled by the factor in the table
+(``*C_UNIT 1.12 PF`` at the slow corner). Resistance is not scaled. This is
+the sign-off's own definition, and ``flow/corners.tcl`` holds it for every
+script of the project that times routed wires. Apart from the 43 pad nets
+(see Timing models), the hand-off SPEF of each corner equals the sign-off's
+line for line.
 
 The sign-off times setup and hold in both modes at the slow and the fast
 corner, with these parasitics and with on-chip variation as timing derates
@@ -269,22 +282,22 @@ shrink before a check fails. The SPI timing at the pins is in the interface
 specification, section SPI, and the behaviour of ``irq`` in section
 Interrupt.
 
-The hand-off netlist with the SPEF of each corner and the functional SDC
-(its driving cell left out, as for the models) gives this worst slack at the
-pins, in ns, in the readback of ``make handoff-check`` on the layout of the
-capture table (the run record "Hand-off views read back"):
+The hand-off netlist with the SPEF of each corner and the functional SDC as
+delivered gives this worst slack at the pins, in ns, in the readback of
+``make handoff-check`` on the layout of the capture table (release 2.1 run,
+runs/release_2_1.rst):
 
 ================ ================ ================ ================
 Pins             Slow             Typical          Fast
                  setup / hold     setup / hold     setup / hold
 ================ ================ ================ ================
-ADC link A       0.882 / 0.869    0.983 / 1.177    1.036 / 1.357
-ADC link B       0.930 / 0.853    1.008 / 1.180    1.051 / 1.395
-position link    1.737 / 1.710    1.896 / 2.079    1.985 / 2.288
-``spi_mosi``     7.398 / 9.978    7.865 / 9.942    8.133 / 9.906
-``scan_in``      3.550 / 0.530    4.404 / 0.316    4.895 / 0.217
-``spi_miso``     10.368 / 31.769  13.554 / 28.900  15.214 / 27.499
-``irq``          2.346 / none     4.855 / none     6.104 / none
+ADC link A       0.830 / 0.798    0.951 / 1.140    1.014 / 1.359
+ADC link B       0.826 / 0.728    0.949 / 1.095    1.013 / 1.326
+position link    1.877 / 1.342    1.987 / 1.833    2.062 / 2.135
+``spi_mosi``     7.779 / 9.294    8.057 / 9.529    8.204 / 9.685
+``scan_in``      3.178 / 0.930    4.186 / 0.565    4.749 / 0.390
+``spi_miso``     10.360 / 31.674  13.516 / 28.884  15.155 / 27.522
+``irq``          3.349 / none     5.441 / none     6.441 / none
 ================ ================ ================ ================
 
 The ``spi_miso`` setup slack is what remains of the 20 ns after the SCK fall
@@ -320,12 +333,13 @@ The model writer leaves the timing derates out of every arc. A model's
 setup and hold checks at the pins are therefore free of the 5 % on-chip
 variation of the chip's own clock and data paths, and derates at the board
 do not reach them. Read in OpenSTA as a block with the functional SDC, the
-slow model shows about 0.15 ns more setup slack and 0.06 ns more hold slack
-on ADC link A than the netlist above, and 0.24 ns more hold slack on
-``scan_in``. The link and scan pins must therefore be
+slow model shows about 0.23 ns more setup slack and 0.25 ns more hold slack
+on ADC link A than the netlist above, and 0.33 ns more hold slack on
+``scan_in``. Part of that is the board's driving cell, which the table
+above keeps and the model leaves out. The link and scan pins must therefore be
 judged on the netlist and SPEF, or on the capture table, and not on the
 models alone. The clock-to-output arc of ``irq`` includes the clock tree,
-which the functional SDC's bound leaves out, so the model reads about 2.2
+which the functional SDC's bound leaves out, so the model reads about 2.0
 ns worse than the chip at that pin. The arcs of ``rst_n`` and ``spi_cs_n``
 only restate their max-delay bounds, since both are asynchronous.
 
@@ -333,7 +347,9 @@ The SPEF holds every signal net. The 43 nets from the bond pads to the pad
 cells are special nets in the layout, which the extractor skips, so each
 session turns them into routed signal nets first, with their TopMetal2
 strap from the bond pad's centre to the pad cell's pin. Each then carries
-about 0.24 ohm and 2.6 fF at the slow corner. The bond pad's own plate is a
+about 0.2 ohm and 2.4 fF at the slow corner. The sign-off's own SPEF leaves
+these 43 nets out, and on release 2.0 taking them out of the hand-off SPEF
+moved no path by more than 7 ps (runs/rc_correlation.rst). The bond pad's own plate is a
 pin shape and carries no parasitics, and the package model must include
 it. The supply grid is not extracted.
 
