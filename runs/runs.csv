@@ -26,3 +26,5 @@ eco_01_scan_done,19b2641,eco-route,0.396,0.000,0.035,n/a,0,1216400,65687,"ECO sc
 release_1_2,19b2641,signoff,0.396,0.000,0.035,22,0,1216400,65687,"fresh worktree, empty build, --record, both levels: release 1.1 SIGNOFF OPEN 28 pass (DEF 987da379 again), ECO SIGNOFF OPEN 29 pass; mutants open at both; all own checks pass on both layouts; hold at fast 35 ps"
 lanes4_01_placement,ba26baa,signoff-partial,0.027,0.000,0.101,32,n/a,,,"four-lane derivative: placement trials at global route (best 6 tracks, built layout 32, all with free tracks); sign-off l4_layout3 setup +0.027 hold +0.101; release 2.0 run ended by the memory limit (runs/release_2_0.rst); own checks all 6 pass"
 release_2_0,fe9e6fd,signoff,0.027,0.000,0.101,32,0,1343541,75454,"fresh worktree, empty build, --record, three levels in 241 min (two sign-offs at a time, peak memory 42.2 GB): yasp_chip SIGNOFF OPEN 28 pass (DEF 987da379), eco1 SIGNOFF OPEN 29 pass (DEF 61d92672), lanes4 SIGNOFF OPEN 28 pass with goals (DEF becaa1d0); mutants open at all three; all own checks pass on all three; derivative hand-off views read back"
+rc_correlation,45a7799,timing,0.027,,0.101,,,,,"release 2.0 and 1.2 layouts timed three ways (sign-off, hand-off SPEF in OpenSTA, the flow's extraction): hand-off -0.198 ns on the derivative's worst setup path, almost all from the kit's cell Liberty rev 0.1.4; flow about 0.5 ns optimistic at slow from its nominal corners (runs/rc_correlation.rst)"
+release_2_1,8fc567f,signoff,0.387,0.000,0.101,32,0,1343541,75464,"fresh worktree, empty build, --record, three levels in 283 min (peak memory 43.4 GB): yasp_chip SIGNOFF OPEN 28 pass (DEF 987da379), eco1 SIGNOFF OPEN 29 pass (DEF 61d92672), lanes4 SIGNOFF OPEN 28 pass with goals (new DEF 60d9a9d7, routed repair on the sign-off corners); mutants open at all three; own checks pass but lanes4-check, listed; hand-off views of all three within 2 ps of the sign-off"

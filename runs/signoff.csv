@@ -41,9 +41,9 @@ yasp_chip_lanes4,exceptions,18
 yasp_chip_lanes4,hold_slack_ns,0.100908
 yasp_chip_lanes4,max_delays_ns,58.695
 yasp_chip_lanes4,period_ns,8.695
-yasp_chip_lanes4,power_mw,38.3725
+yasp_chip_lanes4,power_mw,38.3726
 yasp_chip_lanes4,result_latency_margin,-1108
-yasp_chip_lanes4,setup_slack_ns,0.02692
+yasp_chip_lanes4,setup_slack_ns,0.386962
 yasp_chip_lanes4,synth_cells,56748
 yasp_chip_lanes4,timed_endpoints,51534
-yasp_chip_lanes4,wire_length_um,4.47121e+06
+yasp_chip_lanes4,wire_length_um,4.4713e+06
