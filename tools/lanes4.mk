@@ -21,30 +21,54 @@ lanes4-synth: $(LANES4_SYNTH_NETLIST)
 # The copy is made again only when the ECO's patched copy or the derivative's patches change in content. Stamps are
 # written under a name of their own process, so that builds of several variants can run side by side.
 $(LANES4_ROOT)/sources.sha256: $(ECO_SRC)/patched.sha256 FORCE
+	$(call derived_stamp,$(ECO_SRC)/patched.sha256,$(LANES4_PATCHES))
+
+# A derived copy: $(call derived_sources,PARENT_SOURCES,PATCHES[,FILES]) as the recipe of COPY/patched.sha256,
+# which replaces COPY by the parent's copy and the repository's FILES at their paths, with the patches applied
+# in order, and lists its files' digests.
+define derived_sources
+	rm -rf $(@D)
+	cp -r $(1) $(@D)
+	rm -f $(@D)/patched.sha256
+	$(foreach file,$(3),mkdir -p $(dir $(@D)/$(file)) && cp $(file) $(@D)/$(file);)
+	for patch in $(2); do patch -p1 -N -s --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
+	cd $(@D) && find . -type f | LC_ALL=C sort | xargs sha256sum > patched.sha256.new && mv patched.sha256.new patched.sha256
+endef
+
+# The stamp of a derived copy's inputs: $(call derived_stamp,PARENT_STAMP,PATCHES AND FILES), rewritten only on
+# a change
+define derived_stamp
 	@mkdir -p $(@D)
-	@for file in $(LANES4_PATCHES); do [ -f $$file ] || { echo "derivative patch $$file is missing"; exit 1; }; done
-	@new=$@.$$$$; { cat $(ECO_SRC)/patched.sha256; sha256sum $(LANES4_PATCHES); } > $$new; \
+	@for file in $(2); do [ -f $$file ] || { echo "input $$file of $(@D) is missing"; exit 1; }; done
+	@new=$@.$$$$; { cat $(1); sha256sum $(2); } > $$new; \
 	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+endef
+
+# Synthesis of a derived copy: $(call derived_synth_stamp,COPY) for SYNTH_DIR/inputs.sha256, and
+# $(call derived_synth,COPY) for SYNTH_DIR/yasp_chip.v. gatesyn runs in the copy, so that the script reads the
+# copy's rtl/files.f and SDC. Only the RTL and the SDC count.
+define derived_synth_stamp
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { gatesyn --version; sha256sum tools/synth.tcl; grep -E ' \./(rtl|flow)/' $(1)/patched.sha256; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+endef
+
+define derived_synth
+	@rm -f $@
+	cd $(1) && gatesyn $(CURDIR)/tools/synth.tcl $(CURDIR)/$(@D) > $(CURDIR)/$(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(CURDIR)/$(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	$(call cell_summary,$(@D))
+endef
 
 $(LANES4_SRC)/patched.sha256: $(LANES4_ROOT)/sources.sha256
-	rm -rf $(LANES4_SRC)
-	cp -r $(ECO_SRC) $(LANES4_SRC)
-	rm -f $(LANES4_SRC)/patched.sha256
-	for patch in $(LANES4_PATCHES); do patch -p1 -N -s --no-backup-if-mismatch -d $(LANES4_SRC) < $$patch || exit 1; done
-	cd $(LANES4_SRC) && find . -type f | LC_ALL=C sort | xargs sha256sum > patched.sha256.new && mv patched.sha256.new patched.sha256
+	$(call derived_sources,$(ECO_SRC),$(LANES4_PATCHES))
 
-# gatesyn runs in the copy, so that the script reads the copy's rtl/files.f and SDC. Only the RTL and the SDC count.
 $(LANES4_SYNTH_DIR)/inputs.sha256: $(LANES4_SRC)/patched.sha256 tools/synth.tcl
-	@mkdir -p $(@D)
-	@new=$@.$$$$; { gatesyn --version; sha256sum tools/synth.tcl; grep -E ' \./(rtl|flow)/' $(LANES4_SRC)/patched.sha256; } > $$new; \
-	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+	$(call derived_synth_stamp,$(LANES4_SRC))
 
 $(LANES4_SYNTH_NETLIST): $(LANES4_SYNTH_DIR)/inputs.sha256
-	@rm -f $@
-	cd $(LANES4_SRC) && gatesyn $(CURDIR)/tools/synth.tcl $(CURDIR)/$(LANES4_SYNTH_DIR) > $(CURDIR)/$(LANES4_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 20 $(CURDIR)/$(LANES4_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(LANES4_SYNTH_DIR)/synth.log
-	$(call cell_summary,$(LANES4_SYNTH_DIR))
+	$(call derived_synth,$(LANES4_SRC))
 
 # The layout: the chip's flow with the derivative's configuration, in a make of its own, so that the layout
 # rules of tools/layout.mk serve it with their content stamps.
