@@ -4,6 +4,10 @@ set def_file $::env(DEF_FILE)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
+# the mode's SDC, or another (a grade's copy) where SDC_FILE names one
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "flow/yasp_$mode.sdc"}]
+# endpoints whose full path is reported, one "startpoint endpoint" pair a line, where PATHS_FILE names them
+set paths_file [expr {[info exists ::env(PATHS_FILE)] ? $::env(PATHS_FILE) : ""}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -40,7 +44,7 @@ if {[catch {
   }
   read_spef $spef
   set ::clock_tree_built 1
-  read_sdc flow/yasp_$mode.sdc
+  read_sdc $sdc_file
 } message]} {
   fail $message
 }
@@ -58,3 +62,32 @@ set setup [sta::format_time [sta::worst_slack_cmd max] 3]
 set hold [sta::format_time [sta::worst_slack_cmd min] 3]
 set tns [sta::format_time [sta::total_negative_slack_cmd max] 3]
 puts "routed timing, $mode $corner: setup $setup ns (TNS $tns), hold $hold ns, endpoints in $report"
+
+# the full path of each named pair, appended class by class
+proc pin_or_port {name} {
+  set found [get_pins -quiet $name]
+  if {$found eq ""} {
+    set found [get_ports $name]
+  }
+  return $found
+}
+if {$paths_file ne ""} {
+  set pairs [open $paths_file]
+  set lines [split [read $pairs] "\n"]
+  close $pairs
+  set paths $out_dir/${mode}_${corner}_paths.rpt
+  file delete $paths
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      fail "unparsed line in $paths_file: $line"
+    }
+    lassign $line class from to
+    sta::redirect_file_append_begin $paths
+    puts "== $class"
+    report_checks -path_delay max -from [pin_or_port $from] -to [pin_or_port $to] -format full_clock_expanded -digits 3
+    sta::redirect_file_end
+  }
+}
