@@ -164,6 +164,63 @@ lock,design,bench``): all twelve passed, with ``FIGURE fit_lanes 4`` and
 the crossings from the links last a fixed time. The goals hold: 4,893
 cycles of 7.692 ns are 37,637 ns, 4,899 ns sooner than release 2.1.
 
+Release 2.0's sizings and op_quad[29]
+--------------------------------------
+
+Release 2.0 repaired setup once more on the routed wires with the router's
+nominal extraction and a margin of 0.5 ns, and sized 14 cells; its sign-off
+read +0.027 ns on the solver's ``op_quad[29]``, where release 2.1 reads
++0.387 ns. We rebuilt release 2.0's layout from a worktree of ``fe9e6fd``
+(DEF ``becaa1d0...`` again, its repair log line for line), once with a copy
+of the route hook that saves the database between steps and once with the
+setup repair left out, and timed ``op_quad[29]`` on the sign-off's slow
+corner in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - sign-off (ns)
+     - router, nominal (ns)
+   * - routed, before the repair
+     - -0.188
+     - +0.307
+   * - the route hook without the 14 sizings
+     - -0.188
+     - +0.307
+   * - release 2.0 (``becaa1d0``)
+     - +0.027
+     - +0.491
+   * - release 2.1 (``60d9a9d7``)
+     - +0.387
+     - +0.783
+
+The sizings did not cost the path anything: on the sign-off's corners they
+gained it 0.215 ns (+0.235 ns on frozen wires, less 0.020 ns from four of
+the wider cells that the repair put on new sites, one of them 104 um away,
+and the wires routed again). All 14 sit on the path's two near-critical
+branches, and the upsized inputs slow three drivers by about 12 ps each.
+The router saw about the same gain. What it misjudged was the level: its
+nominal extraction reads this path 0.495 ns more optimistic than the
+sign-off, 284 ps of it on one net, so the margin of 0.5 ns was used up.
+
+The 0.36 ns between the releases comes from one slew buffer. The path's
+longest stage is ``_075238_`` (``sg13g2_a22oi_1``, the library's only size),
+which drives one load about 264 um away. Both repairs buffer a net whose
+slew exceeds 80 % of its limit of 2.507 ns, that is 2.006 ns. The router's
+extraction put this net at 1.918 ns and the sign-off's slow corner at
+2.094 ns, so only release 2.1's repair, on the sign-off's corners, inserted
+``load_slew30541``, which took the ``front_channel[2]`` branch from -0.188
+to +1.227 ns. The endpoint's worst path is then the ``step[2]`` branch,
+which read +0.387 ns before any sizing and kept it. Only the slow corner of
+the functional mode was timed for this trace, and release 2.1's other 18
+buffers and 10 sizings were not traced one by one.
+
+For the grade this means that the routed repair works on the sign-off's
+corners, as in release 2.1, and that weak gates driving long wires are
+caught by slew only by chance: release 2.1 caught ``_075238_`` by 88 ps. At
+130 MHz the grade's RTL takes the long decode out of this path instead.
+
 What this sets
 --------------
 
