@@ -401,3 +401,83 @@ of the channel's middle, 3 um beyond the 10 um that the check allows for
 legalisation. This is left as a finding of the check: a split of the
 regions with a gap of 10 um each side of the middle kept the registers on
 their halves but gave a global route with 29 tracks of overflow.
+
+130 MHz grade
+-------------
+
+The grade ``yasp_chip_lanes4_130`` keeps the derivative's structure and
+settings (``flow/config_lanes4_130.mk``) and changes three things, each
+unset on the other levels.
+
+Core and die
+~~~~~~~~~~~~
+
+``flow/floorplan.tcl`` sizes the grade's core from its own netlist by the
+same rule. At the RTL freeze the netlist derives the same outline as the
+derivative's:
+
+============================== ==============
+Item                           Value
+============================== ==============
+standard cells (11,244 flops)  988,768 um2
+scan twins, added area         163,209 um2
+SRAMs (4 x 512x64, 2 x 512x32) 759,849 um2
+core area at 53 %              3,607,220 um2
+square root                    1,899.27 um (62.81 steps)
+core side (63 x 30.24 um)      1,905.12 um
+starting utilization           52.7 %
+core margin                    362.88 um
+die side                       2,631 um
+die area                       6,922,161 um2
+============================== ==============
+
+The locked limits of the grade carry no die goal, so the goal of at most
+6,922,161 um2 stands in its sign-off configuration, and the floorplan check
+reads it from there.
+
+SRAM read registers
+~~~~~~~~~~~~~~~~~~~
+
+At 7.692 ns an SRAM's clock-to-output of about 6.8 ns leaves about 0.7 ns
+for the read data's wire, the register's setup and the clock's variation.
+Before global placement ``flow/sram_read_registers.tcl`` puts each register
+that takes an SRAM's read data 12 um outside the SRAM's pin edge, in line
+with its pin, and holds it there, so that the placer brings its loads to
+it; ``flow/sram_read_registers_release.tcl`` releases the 320 registers
+after global placement and legalisation puts each into a free site nearby.
+The floorplan check requires each of them within 40 um of the pin edge,
+which covers the halo of 10 um and the rows that legalisation takes, and
+within 60 um of its pin along the edge, where the registers crowd at pins
+that lie closer together than a register is wide. On the built placement
+one register stands 40.6 um beside its pin.
+
+East channel
+~~~~~~~~~~~~
+
+The grade's first placement moved the phase generator and the read-port
+multiplexers further east in the slot than on the derivative, and the wires
+between the upper lane channel and the slot then passed the bank's east
+end, where global routing overflowed on 195 gcell edges of Metal2 in the
+40 um east channel. The grade widens the east channel to 60 um
+(EAST_CHANNEL), which moves the bank and the position SRAMs 20 um west, and
+its global route then overflows on 12 gcell edges by one track each, 8 of
+them at the bank's west corners where the lane sums pass the SRAMs' west
+ends, all with free tracks (layout runs lanes4_130 02 to 04). Thinning those
+corners to 15 % instead of 25 % gave 32 edges, so the derivative's 25 %
+stays. Zero, which the plan asks for, was not reached.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+On the derivative the three lane-1 registers that the floorplan check
+found outside their half-channel were moved there by the detailed
+placement's improver, after the regions had ended: global placement left
+them on the region's west edge, legalisation moved them by 0.08 um, and the
+improver, which may move a cell by five row heights sideways
+(DPO_MAX_DISPLACEMENT of 5 1), took them 10.6 to 13.0 um further west,
+towards their readers in the solver. On the grade,
+``flow/lane_registers_hold.tcl`` legalises first and holds every lane
+register within the improver's reach of its region's edge while it runs,
+and ``flow/lane_registers_release.tcl`` frees them again. The region boxes
+are kept on the design as properties when the regions are removed, so the
+hold reads the same boxes that global placement used.

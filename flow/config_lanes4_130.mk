@@ -9,10 +9,17 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export LANE_CHANNEL = 400
 export LANE_REGION_DENSITY = 0.62
 
+# The east channel beside the upper pair is widened from 40 to 60 um. On
+# the grade's first placement the wires between the upper lane channel and
+# the slot overflowed global routing there by up to 2 tracks on 195 gcell
+# edges of Metal2 (layout run lanes4_130 02).
+export EAST_CHANNEL = 60
+
 # Cells thinned where the derivative's first placements overflowed: to 25 %
 # within 120 um west of the bank's corners at the lane channels and east of
 # the position memories, and to 10 % within 180 um west of the slot's two
-# corners.
+# corners. At 15 % the grade's global route overflowed on 32 gcell edges
+# instead of 12 (layout runs lanes4_130 03 and 04).
 export CORNER_DENSITY = 25
 export CORNER_REACH = 120
 export SLOT_CORNER_DENSITY = 10
@@ -28,3 +35,17 @@ export ROUTED_CLOCK_LATE_LIMIT = 0.12
 export ROUTED_SIGNOFF_RC = 1
 export ROUTED_SETUP_MARGIN = 0.05
 export ROUTED_HOLD_MARGIN = 0.05
+
+# The registers that take the SRAMs' read data are held at the pin edges
+# through global placement (flow/sram_read_registers.tcl, after the lane
+# regions) and released after it (flow/sram_read_registers_release.tcl,
+# with the lane regions). At 7.692 ns the read path keeps about 0.69 ns for
+# the wire, the register's setup and the clock's variation.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/sram_read_registers.tcl
+export POST_GLOBAL_PLACE_TCL = flow/sram_read_registers_release.tcl
+
+# Lane registers within the detailed placement improver's reach of their
+# region's edge keep their legal places while it runs. On the derivative it
+# moved three of lane 1's registers 13 um past the middle of the channel.
+export PRE_DETAIL_PLACE_TCL = flow/lane_registers_hold.tcl
+export POST_DETAIL_PLACE_TCL = flow/lane_registers_release.tcl

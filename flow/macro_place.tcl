@@ -85,7 +85,8 @@ set narrow_height [microns [[[ord::get_db] findMaster $narrow] getHeight]]
 # floorplan document from its lane regions.
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set lane_channel [expr {[info exists ::env(LANE_CHANNEL)] ? double($::env(LANE_CHANNEL)) : 300.0}]
-set east_channel 40.0
+# The 130 MHz grade's configuration widens the east channel (EAST_CHANNEL).
+set east_channel [expr {[info exists ::env(EAST_CHANNEL)] ? double($::env(EAST_CHANNEL)) : 40.0}]
 set narrow_channel [expr {[info exists ::env(NARROW_CHANNEL)] ? double($::env(NARROW_CHANNEL)) : 80.0}]
 
 # The gap between the position memories and the bank carries the lane sums

@@ -49,7 +49,7 @@ if {[catch {
       error "$config_file sets no $name"
     }
   }
-  foreach name {LANE_CHANNEL LANE_REGION_DENSITY} {
+  foreach name {LANE_CHANNEL LANE_REGION_DENSITY EAST_CHANNEL} {
     if {[dict exists $settings $name] && ![string is double -strict [dict get $settings $name]]} {
       error "$config_file sets $name to [dict get $settings $name], not a number"
     }
@@ -63,6 +63,13 @@ if {[catch {
 # channel of its own.
 set four_lane_derivative [dict exists $settings LANE_CHANNEL]
 set level [expr {$four_lane_derivative ? "yasp_chip_lanes4" : "yasp_chip"}]
+# The 130 MHz grade's configuration is the one that holds the SRAM read
+# registers at their pins through global placement.
+set read_registers_at_pins [expr {[dict exists $settings PRE_GLOBAL_PLACE_SKIP_IO_TCL] &&
+  [dict get $settings PRE_GLOBAL_PLACE_SKIP_IO_TCL] eq "flow/sram_read_registers.tcl"}]
+if {$read_registers_at_pins} {
+  set level yasp_chip_lanes4_130
+}
 
 if {[catch {
   # views and the layout
@@ -208,10 +215,15 @@ set die_size [expr {abs($die_width - $die_height) < 0.005 ? [format "%.2f um squ
 if {[info exists derived_side] && $derived_side ne "" && abs($derived_side - $die_width) > 0.005} {
   violation [format "die of %s, but the floorplan log derives a side of %.2f um" $die_size $derived_side]
 }
+# The die goal stands in the level's limits, or, for a level whose limits
+# have none yet, in its sign-off configuration.
 set limits_file signoff/$level.limits.toml
 set goal_limits {}
-if {[file readable $limits_file]} {
-  set limits [open $limits_file]
+foreach goal_file [list $limits_file signoff/$level.toml] {
+  if {![file readable $goal_file]} {
+    continue
+  }
+  set limits [open $goal_file]
   set table ""
   set fields {}
   foreach line [concat [split [read $limits] "\n"] {{[end]}}] {
@@ -234,7 +246,7 @@ set goal [string map {_ ""} [lindex $goal_limits 0]]
 if {![file readable $limits_file]} {
   violation "cannot read the limits $limits_file"
 } elseif {[llength $goal_limits] != 1 || ![string is double -strict $goal]} {
-  violation "no single die_area_um2 goal with a numeric max in $limits_file"
+  violation "no single die_area_um2 goal with a numeric max in $limits_file or signoff/$level.toml"
 } elseif {$die_area > $goal + 0.5} {
   violation [format "die %s, %.0f um2 above the goal of %.0f um2" $die_size $die_area $goal]
 } else {
@@ -287,14 +299,15 @@ set pos_set1 [find_macro *u_set1_pos*]
 set bank [list $upper_set0 $upper_set1 $lower_set0 $lower_set1]
 
 set bank_left [[$upper_set0 getBBox] xMin]
+set east_channel [expr {[dict exists $settings EAST_CHANNEL] ? [dict get $settings EAST_CHANNEL] : 40.0}]
 foreach inst $bank {
   set box [$inst getBBox]
   if {[$box xMin] != $bank_left} {
     violation "[$inst getName] does not line up with u_set0_ord1 (bit k of both sets at the same x)"
   }
   set east_gap [microns [expr {[$core xMax] - [$box xMax]}]]
-  if {abs($east_gap - 40.0) > 0.5} {
-    violation [format "[$inst getName] stands %.2f um in from the east core edge, not 40" $east_gap]
+  if {abs($east_gap - $east_channel) > 0.5} {
+    violation [format "[$inst getName] stands %.2f um in from the east core edge, not %.0f" $east_gap $east_channel]
   }
   if {[$box getDX] < [$box getDY]} {
     violation "[$inst getName] is upright, not flat"
@@ -641,6 +654,50 @@ foreach {side clock pattern west_half} {west adc_dco_a adc_a_* 0 north adc_dco_b
   }
 }
 pass "pads on [join [lmap side {west north south east} {format "%s %d" $side [llength [dict get $edge_pads $side]]}] {, }]"
+
+# SRAM read registers against their pin edges, on the 130 MHz grade: within
+# 40 um of the edge (the macro halo of 10 um and the few rows that
+# legalization takes) and 60 um of the pin along it, where the registers
+# crowd at pins that lie closer together than the registers' width
+if {$read_registers_at_pins} {
+  set reach [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+  set reach_sideways [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set edge [pin_edge $macro]
+    set near 0
+    set far {}
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set cell [$inst getBBox]
+        set distance [expr {$edge eq "bottom" ? [$box yMin] - [$cell yMax] : [$cell yMin] - [$box yMax]}]
+        set sideways [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $pin_x)}]
+        if {$distance < 0 || $distance > $reach || $sideways > $reach_sideways} {
+          lappend far [format "%s (%.1f um from the edge, %.1f um beside its pin)" [$inst getName] \
+            [microns $distance] [microns $sideways]]
+        } else {
+          incr near
+        }
+      }
+    }
+    if {[llength $far]} {
+      violation "[$macro getName]: [llength $far] read registers away from the pin edge, such as [lindex $far 0]"
+    } elseif {$near == 0} {
+      violation "[$macro getName]: no read register found at its data pins"
+    } else {
+      pass "[$macro getName]: $near read registers within 40 um of the $edge edge and 60 um of their pins"
+    }
+  }
+}
 
 # scan chains, traced back from each scan output pad
 proc driver {net} {
