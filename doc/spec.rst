@@ -211,29 +211,31 @@ Latency budget
 Core cycles from the last position frame at the pins to ``irq`` rising
 with only FIT_DONE enabled, four passes forced, 512 points, no SPI traffic:
 
-================================================== ========== ========== ============ ============
-Item                                               Four lanes Two lanes  Built, two   Built, four
-================================================== ========== ========== ============ ============
-last position frame at the pins to point written   60         60         not apart    not apart
-four passes of accumulation                        4,096      8,192      8,192        4,096
-pipeline fill and drain, 4 x 30                    120        120        not apart    not apart
-reference solve and period update, 3 x 80          240        240        3 x 130      3 x 130
-full solve of 8 channels and 4 asymmetries         500        500        325          325
-results to ``irq``                                 20         20         not apart    not apart
-total                                              5,036      9,132      9,008        4,892
-bound                                              6,000      10,000     10,000       6,000
-================================================== ========== ========== ============ ============
+================================================== ========== ========== ============ ============ =============
+Item                                               Four lanes Two lanes  Built, two   Built, four  130 MHz grade
+================================================== ========== ========== ============ ============ =============
+last position frame at the pins to point written   60         60         not apart    not apart    not apart
+four passes of accumulation                        4,096      8,192      8,192        4,096        4,096
+pipeline fill and drain, 4 x 30                    120        120        not apart    not apart    not apart
+reference solve and period update, 3 x 80          240        240        3 x 130      3 x 130      3 x 130
+full solve of 8 channels and 4 asymmetries         500        500        325          325          325
+results to ``irq``                                 20         20         not apart    not apart    not apart
+pipeline stages added for 130 MHz                  none       none       none         none         0
+total                                              5,036      9,132      9,008        4,892        4,893
+bound                                              6,000      10,000     10,000       6,000        5,529
+================================================== ========== ========== ============ ============ =============
 
 The columns "Built" give each level's total as measured by the testbench's
 workload run (``FIGURE result_cycles``: 9,008 on the chip, 4,892 on the
 four-lane derivative), and the solver's steps as counted in the fit
 engine's unit simulation; the passes of the four-lane column are the
 point count times two cycles a point, and the other items were not measured
-apart. The reference solve takes
-about 130 cycles instead of 80, because both halves are solved in turn on
-one shared multiplier, and the full solve takes less than planned, because
-one channel's system is formed while the previous one is in the CORDIC and
-divider.
+apart. The column of the 130 MHz grade is measured in the same way at
+7.692 ns, and its bound is the grade's time goal (section 130 MHz grade).
+The reference solve takes about 130 cycles instead of 80, because both
+halves are solved in turn on one shared multiplier, and the full solve
+takes less than planned, because one channel's system is formed while the
+previous one is in the CORDIC and divider.
 
 The bound is the specification's result latency goal, 14,000 - 2,000 x
 ``FIT_LANES`` core cycles.
@@ -396,3 +398,76 @@ The received write word and its toggle flag sit in registers that only the
 reset resets, so a chip select that rises right after the last SCK edge
 cannot clear a write before the core, which takes it on the synchronized
 toggle, has committed it.
+
+130 MHz grade
+-------------
+
+The grade ``yasp_chip_lanes4_130`` is the four-lane derivative with
+``core_clk`` at 130 MHz (7.692 ns), so that a fit's results leave sooner in
+time. Pins, registers, modes, ``ID`` (0xA524) and every result bit are the
+derivative's. What changes is the meaning in time of the figures that are
+counted in core cycles.
+
+Figures in core cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two constants of the resampler stand for a time on the links. The grade
+derives them again from the 100 ns sample period, to the nearest cycle,
+the rule that gives the derivative's 35 and 46 at 8.695 ns. A position
+frame still lasts 200 ns, so a point now arrives every 26 cycles.
+
+======================================== ============= ============= =========================
+Figure                                   Derivative    Grade         Rule
+======================================== ============= ============= =========================
+ADC history cleared with no new sample   35 (304 ns)   39 (300 ns)   three sample periods
+wait for sample ``n + 2``                46 (400 ns)   52 (400 ns)   four sample periods
+position frame, one point                23 (200 ns)   26 (200 ns)   fixed by the link
+shortest loss-free scan, four lanes      64 points     54 points     derived below
+result latency bound                     6,000         5,529         derived below
+======================================== ============= ============= =========================
+
+Every other figure in core cycles counts steps of the logic itself, so it
+keeps its count and passes sooner: the write latency and ``irq`` after a
+write (4th or 5th and 5th or 6th edge), the read-back into ``RB_*``
+(8 cycles), SCAN_DONE and its ``irq`` (edges E+1 and E+2), and the fit's
+8M + 960 cycles from the scan's last position frame to the freed set. The
+reset lengths are given in nanoseconds and are set by the link and SPI
+clocks, so they hold unchanged. The 100 ns of ``rst_n`` are now 13 core
+cycles instead of 11.5, and the core's reset synchronizer needs two.
+
+Loss-free scan length
+~~~~~~~~~~~~~~~~~~~~~
+
+Back-to-back scans are all fitted when a scan takes no fewer cycles to fill
+than the previous fit takes to free its set. At 7.692 ns a scan of N points
+fills in 26N cycles, and a four-lane fit frees its set at most 8N + 960
+cycles after the last frame, so 26N >= 8N + 960 gives N >= 53.3, and every
+scan of 54 points or more is fitted. At 8.695 ns the same rule,
+23N >= 8N + 960, gave 64. Shorter scans back to back lose scans, and each
+loss is reported as in the derivative. The testbench's trains of 64 and 32
+points lie on either side of the new length. As built, back-to-back fits
+free their sets 8M + 753 cycles apart, 207 cycles inside the bound, so at
+7.692 ns scans of 42 points or more keep up (26N >= 8N + 753) and scans of
+41 points fall 15 cycles behind each and lose one after about 25 scans. The
+grade's testbench run ``train_grade`` checks trains of 42 points with no
+loss and of 41 points with losses, 32 scans each. Every cycle that the added
+stages add before the set is freed raises the bound by 1/18 point, so with
+S such cycles the length is the next whole number of points at or above
+(960 + S) / 18.
+
+Result latency
+~~~~~~~~~~~~~~
+
+Results must leave no later in time than on the derivative, whose workload
+took 4,892 cycles of 8.695 ns (42.54 us). At 7.692 ns that allows at most
+5,529 cycles, which is tighter than the 6,000 cycles that the four-lane
+bound still sets. The workload run counts 4,893 cycles at 7.692 ns, on the
+derivative's RTL as on the grade's, one more than at 8.695 ns. Part of the
+count, the wait for sample ``n + 2`` and the crossings from the links, lasts
+a fixed time rather than a fixed number of cycles. That leaves 636 cycles
+(5,529 - 4,893) for the stages that the grade adds for timing, and each
+enters the latency table with its cost. The grade's timing changes add no
+cycle: the solver's sum kind is decoded from the next step into a
+register, and each accumulator of the phase generator and the lanes takes
+its own copy of the first-point flag from the tag line's previous stage, so
+both keep their cycle and every result.
