@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG := signoff/yasp_chip.toml
 
 .DEFAULT_GOAL := gds
-.PHONY: synth place route gds signoff checks-eco checks-lanes4 ci ci-sources ci-early ci-eco ci-lanes4 check-placed pad-table pad-table-lanes4 clean
+.PHONY: synth place route gds signoff checks-eco checks-lanes4 checks-lanes4_130 ci ci-sources ci-early ci-eco ci-lanes4 \
+  ci-lanes4_130 check-placed pad-table pad-table-lanes4 clean
 
 # Equivalence comes last, since its rules name the netlists of the others.
 # The layout comes next, since the ECO's include names its results.
@@ -19,16 +20,18 @@ place: layout-place
 route: layout-route
 gds: layout-gds
 
-# All three levels: release 1.1's layout, the ECO on it (release 1.2) and the
-# four-lane derivative. SIGNOFF_ARGS passes options such as --record or
-# --release to every sign-off. The sources and netlists are made first, one
-# after another, since the ECO's copy is the derivative's start. Then the
-# two-lane layouts (release 1.1, then the ECO on it) build beside the
-# derivative's, each layout step at the thread count that built it. The
-# sign-offs then run on two sets of cores: release 1.1's and then the ECO's
-# on one, the derivative's beside them on the other, each followed by the
-# own checks on its layout. The target fails at the end if anything
-# failed, and with --record if runs/signoff.csv lacks a level's figures.
+# All four levels: release 1.1's layout, the ECO on it (release 1.2), the
+# four-lane derivative and its 130 MHz grade. SIGNOFF_ARGS passes options
+# such as --record or --release to every sign-off. The sources and
+# netlists are made first, one after another, since the ECO's copy is the
+# derivative's start and the derivative's the grade's. Then the two-lane
+# layouts (release 1.1, then the ECO on it) build beside the four-lane
+# ones (the derivative, then the grade), each layout step at the thread
+# count that built it. The sign-offs then run in two lanes on two sets of
+# cores, each followed by the own checks on its layout: release 1.1's and
+# then the ECO's on one, the derivative's and then the grade's on the
+# other. The target fails at the end if anything failed, and with --record
+# if runs/signoff.csv lacks a level's figures.
 ECO_CONFIG := signoff/yasp_chip_eco1.toml
 ECO_CHECKS = CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_CHAINS=$(ECO_LAYOUT)/scan_chains.rpt \
   CHECK_SIGNOFF_RUN=build/signoff/yasp_chip_eco1 CHECKS_DIR=build/checks/eco1 XPROP_DIR=build/checks/eco1/xprop \
@@ -38,18 +41,27 @@ LANES4_CHECKS = CHECK_DEF=$(LANES4_RESULTS)/6_final.def CHECK_CHAINS=$(LANES4_RE
   CHECK_SIGNOFF_RUN=build/signoff/yasp_chip_lanes4 CHECKS_DIR=build/checks/lanes4 XPROP_DIR=build/checks/lanes4/xprop \
   XPROP_RTL="$(LANES4_RTL_FILES)" XPROP_NETLIST=$(LANES4_SYNTH_NETLIST) CLOCK_LIMITS="SKEW_LIMIT=0.5 INSERTION_LIMIT=3.3" \
   LISTED_CHECKS=lanes4-check
+# The grade holds every sink, SRAM clock pins included, to the
+# specification's 0.6 ns and its registers alone to 0.5 ns.
+L130_SIGNOFF_CONFIG := signoff/yasp_chip_lanes4_130.toml
+L130_CHECKS = CHECK_DEF=$(L130_RESULTS)/6_final.def CHECK_CHAINS=$(L130_REPORTS)/scan_chains.rpt \
+  CHECK_SIGNOFF_RUN=build/signoff/yasp_chip_lanes4_130 CHECKS_DIR=build/checks/lanes4_130 \
+  XPROP_DIR=build/checks/lanes4_130/xprop XPROP_RTL="$(L130_RTL_FILES)" XPROP_NETLIST=$(L130_SYNTH_NETLIST) \
+  FUNC_SDC=$(L130_SRC)/flow/yasp_func.sdc CLOCK_LIMITS="SKEW_LIMIT=0.6 REGISTER_SKEW_LIMIT=0.5 INSERTION_LIMIT=3.3" \
+  LISTED_CHECKS=lanes4_130-check
 SIGNOFF_LOGS := build/signoff/logs
 # cores of each sign-off, pinned to its own set where the machine has 15.
 # Two sign-offs run at a time: with three side by side the memory of 47 GB
 # ran out during DRC, and the kernel ended one of them (release 2.0 run).
 SIGNOFF_CORES := 7
+SIGNOFF_LEVELS := yasp_chip yasp_chip_eco1 yasp_chip_lanes4 yasp_chip_lanes4_130
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory synth-netlist eco-synth lanes4-synth || exit 1; \
-	echo "building the two-lane layouts and the derivative's side by side, logs in $(SIGNOFF_LOGS)"; \
+	$(MAKE) --no-print-directory synth-netlist eco-synth lanes4-synth lanes4_130-synth || exit 1; \
+	echo "building the two-lane layouts and the four-lane ones side by side, logs in $(SIGNOFF_LOGS)"; \
 	$(MAKE) --no-print-directory gds eco-gds > $(SIGNOFF_LOGS)/build_lanes2.log 2>&1 & two=$$!; \
-	$(MAKE) --no-print-directory lanes4-gds > $(SIGNOFF_LOGS)/build_lanes4.log 2>&1 & four=$$!; \
+	$(MAKE) --no-print-directory lanes4-gds lanes4_130-gds > $(SIGNOFF_LOGS)/build_lanes4.log 2>&1 & four=$$!; \
 	wait $$two || { status=1; echo "FAIL: two-lane build"; tail -n 20 $(SIGNOFF_LOGS)/build_lanes2.log; }; \
 	wait $$four || { status=1; echo "FAIL: four-lane build"; tail -n 20 $(SIGNOFF_LOGS)/build_lanes4.log; }; \
 	[ $$status -eq 0 ] || exit 1; \
@@ -63,9 +75,10 @@ signoff:
 	  } > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
 	}; \
 	{ level yasp_chip 0-6 $(SIGNOFF_CONFIG); level yasp_chip_eco1 0-6 $(ECO_CONFIG) $(ECO_CHECKS); } & two=$$!; \
-	level yasp_chip_lanes4 7-14 $(LANES4_SIGNOFF_CONFIG) $(LANES4_CHECKS) & four=$$!; \
+	{ level yasp_chip_lanes4 7-14 $(LANES4_SIGNOFF_CONFIG) $(LANES4_CHECKS); \
+	  level yasp_chip_lanes4_130 7-14 $(L130_SIGNOFF_CONFIG) $(L130_CHECKS); } & four=$$!; \
 	wait $$two; wait $$four; \
-	for name in yasp_chip yasp_chip_eco1 yasp_chip_lanes4; do \
+	for name in $(SIGNOFF_LEVELS); do \
 	  echo "== $$name"; grep -E '^(SIGNOFF |PASS: own|OPEN: own|FAIL: own|LEVEL FAIL)' $(SIGNOFF_LOGS)/$$name.log; \
 	  grep -q '^LEVEL FAIL' $(SIGNOFF_LOGS)/$$name.log && status=1; \
 	  grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_LOGS)/$$name.log || { echo "LEVEL FAIL: no verdict of $$name"; status=1; }; \
@@ -82,9 +95,14 @@ checks-eco: eco-gds
 checks-lanes4: lanes4-gds
 	$(MAKE) --no-print-directory checks $(LANES4_CHECKS)
 
+checks-lanes4_130: lanes4_130-gds
+	$(MAKE) --no-print-directory checks $(L130_CHECKS)
+
 # CI: the sources, the lane check, the flow through global placement, the placed netlist against the RTL, the
-# early sign-off of the placed DEF, and the ECO's and the derivative's sources and early sign-offs. Further checks join through CI_CHECKS.
-ci: ci-sources check-lanes layout-place check-placed layout-check equiv-placed ci-early ci-eco ci-lanes4 $(CI_CHECKS)
+# early sign-off of the placed DEF, and the ECO's, the derivative's and the grade's sources and early sign-offs. Further checks
+# join through CI_CHECKS.
+ci: ci-sources check-lanes layout-place check-placed layout-check equiv-placed ci-early ci-eco ci-lanes4 ci-lanes4_130 \
+  $(CI_CHECKS)
 
 ci-sources:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -106,6 +124,11 @@ ci-eco: eco-synth
 ci-lanes4: lanes4-synth
 	signoff run $(LANES4_SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/ci_lanes4
 	signoff run $(LANES4_SIGNOFF_CONFIG) -j 4 --early $(LANES4_SYNTH_NETLIST) --out build/signoff/early_lanes4
+
+# The grade's sources on its copy, and its early sign-off on its synthesized netlist
+ci-lanes4_130: lanes4_130-synth
+	signoff run $(L130_SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/ci_lanes4_130
+	signoff run $(L130_SIGNOFF_CONFIG) -j 4 --early $(L130_SYNTH_NETLIST) --out build/signoff/early_lanes4_130
 
 # the pad table of doc/pad_order.rst, from the layout of release 1.2, and the
 # derivative's from its own layout

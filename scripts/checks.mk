@@ -67,7 +67,7 @@ check-capture:
 	@rm -f $(CHECKS_DIR)/capture_slow.tsv $(CHECKS_DIR)/capture_fast.tsv $(CHECKS_DIR)/capture_table.rst; \
 	$(CHECK_RUN); \
 	for corner in slow fast; do \
-	  check capture_$$corner env CORNER=$$corner $(CHECK_TCL) scripts/capture_table.tcl; \
+	  check capture_$$corner env CORNER=$$corner SDC_FILE=$(FUNC_SDC) $(CHECK_TCL) scripts/capture_table.tcl; \
 	done; \
 	if [ -f $(CHECKS_DIR)/capture_table.rst ]; then echo "table in $(CHECKS_DIR)/capture_table.rst"; fi; \
 	exit $$failed
@@ -81,7 +81,7 @@ capture-table:
 	@rm -f $(CHECKS_DIR)/capture_slow.tsv $(CHECKS_DIR)/capture_fast.tsv; \
 	$(CHECK_RUN); \
 	for corner in slow fast; do \
-	  check capture_$$corner env CORNER=$$corner $(CHECK_TCL) scripts/capture_table.tcl; \
+	  check capture_$$corner env CORNER=$$corner SDC_FILE=$(FUNC_SDC) $(CHECK_TCL) scripts/capture_table.tcl; \
 	done; \
 	check capture_document env CORNER=document DEF_FILE=$(CHECK_DEF) OUT_DIR=$(CHECKS_DIR) \
 	  TABLE_FILE=$(CAPTURE_DOCUMENT) tclsh scripts/capture_table.tcl; \
@@ -91,12 +91,15 @@ capture-table:
 # tighter clock limits than the specification's gives them in CLOCK_LIMITS
 # (SKEW_LIMIT, INSERTION_LIMIT).
 CLOCK_LIMITS ?=
+# A level with a clock of its own gives its functional SDC in FUNC_SDC.
+FUNC_SDC ?= flow/yasp_func.sdc
 
 check-clocks:
 	@$(CHECK_RUN); \
 	for mode in func shift; do \
+	  sdc=flow/yasp_shift.sdc; [ $$mode = func ] && sdc=$(FUNC_SDC); \
 	  for corner in slow fast; do \
-	    check clocks_$${mode}_$$corner env MODE=$$mode CORNER=$$corner $(CLOCK_LIMITS) $(CHECK_TCL) scripts/clock_report.tcl; \
+	    check clocks_$${mode}_$$corner env MODE=$$mode CORNER=$$corner SDC_FILE=$$sdc $(CLOCK_LIMITS) $(CHECK_TCL) scripts/clock_report.tcl; \
 	  done; \
 	done; \
 	exit $$failed

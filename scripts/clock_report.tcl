@@ -6,6 +6,8 @@ set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/check
 # the specification's limits, or a level's own tighter plan
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 3.5}]
+# a level that holds its registers alone to a tighter skew than every sink
+set register_skew_limit [expr {[info exists ::env(REGISTER_SKEW_LIMIT)] ? $::env(REGISTER_SKEW_LIMIT) : ""}]
 
 proc fail {message} {
   global mode corner
@@ -410,13 +412,70 @@ puts $file $report
 close $file
 puts $report
 
+# Registers alone, and each SRAM's clock pin against the registers that take
+# its read data: the lead is their mean tree delay less the SRAM's.
+set register_tree {}
+set tree_of [dict create]
+set sram_pins {}
+foreach item $core_tree {
+  set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $item 1]]]]]
+  dict set tree_of [lindex $item 1] [lindex $item 2]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    lappend sram_pins [list $inst [lindex $item 2]]
+  } else {
+    lappend register_tree $item
+  }
+}
+set register_skew [expr {[lindex $register_tree end 2] - [lindex $register_tree 0 2]}]
+set lead_report [format "%-44s %9s %9s %9s %9s %6s" SRAM sram_ns mean_ns min_ns max_ns lead_ns]
+set leads {}
+foreach entry $sram_pins {
+  lassign $entry inst sram_delay
+  set delays {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {$load_inst eq $inst || ![$load isInputSignal]} {
+        continue
+      }
+      foreach clock_iterm [$load_inst getITerms] {
+        set name "[$load_inst getName]/[[$clock_iterm getMTerm] getName]"
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [dict exists $tree_of [get_full_name $pin]]} {
+          lappend delays [dict get $tree_of [get_full_name $pin]]
+        }
+      }
+    }
+  }
+  if {![llength $delays]} {
+    fail "no read register of [$inst getName] among the core clock's sinks"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  lappend leads [expr {$mean - $sram_delay}]
+  append lead_report "\n" [format "%-44s %9.3f %9.3f %9.3f %9.3f %6.3f" [$inst getName] $sram_delay $mean \
+    [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] [expr {$mean - $sram_delay}]]
+}
+set lead_summary [format "SRAM lead over their read registers %.3f to %.3f ns" \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+set file [open $out_dir/clock_report_${mode}_$corner.rpt a]
+puts $file "\nSRAM clock pins against the registers that take their read data, tree delays\n\n$lead_report"
+close $file
+puts "\n$lead_report"
+
 # verdict on the core clock
 set skew [expr {[lindex $core_tree end 2] - [lindex $core_tree 0 2]}]
 set insertion [lindex $core end 0]
-set verdict [format "core_clk in the %s mode at the %s corner: skew %.3f ns (limit %.1f), insertion %.3f ns (limit %.1f), %d sinks (%d falling-edge) with %d SRAMs, %s%s" \
-  $mode $corner $skew $skew_limit $insertion $insertion_limit [llength $core] [llength $core_edge(fall)] $macro_sinks $parasitics \
+set verdict [format "core_clk in the %s mode at the %s corner: skew %.3f ns (limit %.1f), registers alone %.3f ns%s, %s, insertion %.3f ns (limit %.1f), %d sinks (%d falling-edge) with %d SRAMs, %s%s" \
+  $mode $corner $skew $skew_limit $register_skew \
+  [expr {$register_skew_limit eq "" ? "" : [format " (limit %.1f)" $register_skew_limit]}] $lead_summary \
+  $insertion $insertion_limit [llength $core] [llength $core_edge(fall)] $macro_sinks $parasitics \
   [expr {$tree_built ? "" : ", no clock tree"}]]
-if {$skew > $skew_limit || $insertion > $insertion_limit || !$tree_built} {
+if {$skew > $skew_limit || $insertion > $insertion_limit || !$tree_built
+    || ($register_skew_limit ne "" && $register_skew > $register_skew_limit)} {
   puts "FAIL: clock report, $verdict"
   exit 1
 }

@@ -159,3 +159,11 @@ scheme = "other"
 from = ["u_core.u_reset_sync_core.sync_q"]
 reason = "the synchronized core reset also resets the SPI logic, which needs no release of its own because SCK is idle for 100 ns after rst_n rises"
 
+
+# The grade's outline, from 53 % of its netlist at the RTL freeze (988,768 um2
+# of cells, 163,209 um2 of scan twins, 759,849 um2 of SRAMs): a core of
+# 1,905.12 um square in a die of 2,631 um square (runs/lanes4_130_rtl_freeze.rst).
+# The locked limits have no die goal of the grade, so it stands here.
+[[goal]]
+figure = "die_area_um2"
+max = 6922161
