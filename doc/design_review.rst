@@ -416,3 +416,67 @@ from the plan and the requirements alone, before its sources and layout.
      - one ``make signoff`` from a clean checkout, with both released DEF
        digests compared and its time recorded (``runs/release_2_0.rst``:
        both digests rebuilt, layouts in 29 minutes, 241 minutes in all)
+
+130 MHz grade
+-------------
+
+The plan of the grade ``yasp_chip_lanes4_130`` was worked through from the
+plan and the requirements alone, before its sources and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Resolution
+     - Test or run
+   * - G1
+     - The grade could pass every goal and still give results later than
+       the 115 MHz part: release 2.1 takes 4,892 cycles of 8.695 ns
+       (42.5 us), and at 7.692 ns any count above 5,529 is later in time,
+       yet 6,000 cycles pass the four-lane latency goal.
+     - high
+     - A goal of the grade, ``result_time_margin_ns`` = result cycles x
+       7.692 - 4,892 x 8.695 at most 0, so at most 5,529 cycles. The
+       grade's timing changes cost no cycle, and the specification's
+       latency table has the grade's column.
+     - every sign-off run of the grade reads ``FIGURE result_cycles`` at
+       ``+period_ns`` 7.692 against both goals: 4,893 cycles (37,637 ns,
+       4,899 ns sooner than release 2.1)
+   * - G2
+     - An SRAM clock offset kept out of the skew figure breaks the 0.6 ns
+       of the statement: 0.5 ns of register skew and SRAMs 0.3 ns early
+       give 0.8 ns over every sink.
+     - medium
+     - The clock report gives the skew over every sink, SRAM clock pins
+       included (0.6 ns), and over the registers alone (0.5 ns), and each
+       SRAM's lead over the registers that take its read data. The grade
+       keeps the flow's lead of 0.05 ns at the tree and no larger offset,
+       since the read registers at the pins closed the read path.
+     - the own check ``check-clocks`` of the grade's layout, both modes at
+       both corners (layout run lanes4_130-02)
+   * - G3
+     - Constants counted in core cycles change their meaning in time: a
+       tap timeout of four sample periods counted as 46 cycles is 354 ns at
+       130 MHz, and the loss-free scan length falls below the bench's
+       trains.
+     - medium
+     - Every figure of the specification in core cycles was checked at
+       7.692 ns; the grade's patch derives the tap wait (52 cycles) and the
+       ADC idle limit (39 cycles) again. The grade's bench patch adds trains
+       of 42 and 41 points, on either side of the loss-free length as
+       built, in one run with the derivative's trains.
+     - the twelve runs at ``+period_ns`` 7.692 on release 2.1's RTL
+       (layout run lanes4_130-01) and on the grade's, with
+       ``train_and_grade``; the new run was seen to fail at 8.695 ns and
+       with the trains swapped
+   * - G4
+     - Two release numbers for the four-lane derivative, while the grade
+       pins release 2.1's DEF.
+     - low
+     - The plan names release 2.1's layout (DEF ``60d9a9d7...``) as the one
+       that make builds.
+     - a build of the released levels from a clean worktree compares
+       their DEF digests (``runs/lanes4_130_02_first_pass.rst``)
