@@ -3,8 +3,8 @@
 SIGNOFF_CONFIG := signoff/yasp_chip.toml
 
 .DEFAULT_GOAL := gds
-.PHONY: synth place route gds signoff checks-eco checks-lanes4 checks-lanes4_130 ci ci-sources ci-early ci-eco ci-lanes4 \
-  ci-lanes4_130 check-placed pad-table pad-table-lanes4 clean
+.PHONY: synth place route gds signoff checks-eco checks-lanes4 checks-lanes4_130 ci ci-chip ci-levels ci-sources ci-early \
+  ci-eco ci-lanes4 ci-lanes4_130 check-placed pad-table pad-table-lanes4 clean
 
 # Equivalence comes last, since its rules name the netlists of the others.
 # The layout comes next, since the ECO's include names its results.
@@ -99,10 +99,25 @@ checks-lanes4_130: lanes4_130-gds
 	$(MAKE) --no-print-directory checks $(L130_CHECKS)
 
 # CI: the sources, the lane check, the flow through global placement, the placed netlist against the RTL, the
-# early sign-off of the placed DEF, and the ECO's, the derivative's and the grade's sources and early sign-offs. Further checks
-# join through CI_CHECKS.
-ci: ci-sources check-lanes layout-place check-placed layout-check equiv-placed ci-early ci-eco ci-lanes4 ci-lanes4_130 \
-  $(CI_CHECKS)
+# early sign-off of the placed DEF, and the ECO's, the derivative's and the grade's sources and early sign-offs. Further
+# checks join through CI_CHECKS. The chip's chain and the other levels' share no build folder, so they run side by side
+# to keep CI near 20 minutes, each into a log that is shown when both have ended.
+CI_LOGS := build/ci
+
+ci:
+	@mkdir -p $(CI_LOGS); status=0; \
+	$(MAKE) --no-print-directory ci-chip > $(CI_LOGS)/chip.log 2>&1 & chip=$$!; \
+	$(MAKE) --no-print-directory ci-levels > $(CI_LOGS)/levels.log 2>&1 & levels=$$!; \
+	wait $$chip || status=1; chip_status=$$status; \
+	wait $$levels || status=1; \
+	cat $(CI_LOGS)/chip.log $(CI_LOGS)/levels.log; \
+	[ $$chip_status -eq 0 ] || echo "FAIL: CI of the chip, see $(CI_LOGS)/chip.log"; \
+	[ $$status -eq $$chip_status ] || echo "FAIL: CI of the other levels, see $(CI_LOGS)/levels.log"; \
+	exit $$status
+
+ci-chip: ci-sources check-lanes layout-place check-placed layout-check equiv-placed ci-early $(CI_CHECKS)
+
+ci-levels: ci-eco ci-lanes4 ci-lanes4_130
 
 ci-sources:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -53,10 +53,11 @@ name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 
+# 30 % of the 7.692 ns period, as the functional SDC sets it
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 2.6]
+input_ns = [0.0, 2.308]
 
 [[timing.port]]
 name = "scan_out*"
@@ -89,6 +90,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches four chains between scan_in and scan_out; the RTL ties scan_out low"
+
+# Each accumulator of the phase generator and the lanes takes its own registered
+# copy of the first-point flag. The copies are equal to the tag line's last stage
+# from reset on, and the sign-off's reading of the RTL joins them, so the
+# accumulators' next states name another register than the netlist's. The
+# equivalence check proves the netlist against the RTL with the copies kept.
+[[retimed]]
+registers = ["u_core.u_fit.g_lane*.u_lane.u_sums.*", "u_core.u_fit.u_phase_gen.g_two_slots.u_sums.*"]
+reason = "registered copies of the first-point flag, one for each accumulator, that the RTL reading joins into one register; proved by the equivalence check"
 
 # clock domain crossings and asynchronous inputs
 [[crossing]]
