@@ -28,3 +28,9 @@ lanes4_01_placement,ba26baa,signoff-partial,0.027,0.000,0.101,32,n/a,,,"four-lan
 release_2_0,fe9e6fd,signoff,0.027,0.000,0.101,32,0,1343541,75454,"fresh worktree, empty build, --record, three levels in 241 min (two sign-offs at a time, peak memory 42.2 GB): yasp_chip SIGNOFF OPEN 28 pass (DEF 987da379), eco1 SIGNOFF OPEN 29 pass (DEF 61d92672), lanes4 SIGNOFF OPEN 28 pass with goals (DEF becaa1d0); mutants open at all three; all own checks pass on all three; derivative hand-off views read back"
 rc_correlation,45a7799,timing,0.027,,0.101,,,,,"release 2.0 and 1.2 layouts timed three ways (sign-off, hand-off SPEF in OpenSTA, the flow's extraction): hand-off -0.198 ns on the derivative's worst setup path, almost all from the kit's cell Liberty rev 0.1.4; flow about 0.5 ns optimistic at slow from its nominal corners (runs/rc_correlation.rst)"
 release_2_1,8fc567f,signoff,0.387,0.000,0.101,32,0,1343541,75464,"fresh worktree, empty build, --record, three levels in 283 min (peak memory 43.4 GB): yasp_chip SIGNOFF OPEN 28 pass (DEF 987da379), eco1 SIGNOFF OPEN 29 pass (DEF 61d92672), lanes4 SIGNOFF OPEN 28 pass with goals (new DEF 60d9a9d7, routed repair on the sign-off corners); mutants open at all three; own checks pass but lanes4-check, listed; hand-off views of all three within 2 ps of the sign-off"
+lanes4_130_01_release21_at_130,25255dd,timing,-0.586,-35.494,0.101,,,,,"release 2.1's routed DEF 60d9a9d7 timed at 7.692 ns on the sign-off's corners: 153 failing endpoints at func slow (solver 105, SRAM reads 39, phase generator 8, lane products 1), hold unchanged; twelve bench runs pass on the unchanged RTL at 7.692 ns (4893 cycles)"
+lanes4_130_02_trial0,25255dd,place,-1.767,-70.842,,,,,57434,"grade's first synthesis of release 2.1's RTL at 7.692 ns, derivative's settings: placed core_clk -1.767 ns (80 endpoints, the solver's fetch), link inputs -0.386 on ideal clocks"
+lanes4_130_02_trial1,25255dd,place,,,,,,,57381,"grade RTL, SRAM read registers moved after global placement: stopped by FLW-0091 (a read net already had a placement buffer)"
+lanes4_130_02_trial2,25255dd,grt,0.051,0.000,,316,,,57381,"grade RTL, read registers held at their pins: placed core_clk -0.169 ns; global route 313 edges over by 316 tracks, 195 at the bank's east end (40 um east channel)"
+lanes4_130_02_trial3,25255dd,grt,0.084,0.000,,12,,,57381,"as trial 2 with a 60 um east channel and lane registers held through the placement improver: 12 edges over by one track each, all with free tracks"
+lanes4_130_02_trial4,25255dd,grt,,,,35,,,57381,"as trial 3 with the bank's corners thinned to 15 %: 32 edges over by 35 tracks; not kept"
