@@ -1,0 +1,129 @@
+Layout run lanes4_130-02: the grade's synthesis, placements and first full pass
+===============================================================================
+
+The grade ``yasp_chip_lanes4_130`` was synthesized from its copy (the
+derivative's sources with ``derivative/lanes4_130/rtl.patch``) and laid out
+as flow variant ``lanes4_130`` at 8 threads. Each placement was judged at
+global routing by the overflow that global routing reports at its end
+(GRT-9010) and by the timing that the repairs behind the tree and the
+global route report, and the placed timing of ``scripts/placed_timing.tcl``
+(slow corner, estimated wires, ideal clocks, with scan, clock gates, the
+SDC's derates and uncertainty) where it was taken. Trials 1 to 4 ran on
+uncommitted states between commits ``25255dd`` and ``25b2536``; the built
+layout is that of commit ``4cb55d1``.
+
+Synthesis
+---------
+
+The frozen synthesis script reads the copy's functional SDC, so the grade
+is mapped against 7.692 ns with no other setting changed; no path called
+for one, since the worst placed paths were fixed in the RTL instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - registers
+     - standard cells (um2)
+     - scan twins (um2)
+     - estimate at the core clock
+   * - derivative (release 2.1 RTL, 8.695 ns)
+     - 56,770
+     - 11,236
+     - 982,167
+     - 163,093
+     - missed by 1.17 ns
+   * - release 2.1 RTL at 7.692 ns (trial 0)
+     - 57,434
+     - 11,236
+     - not laid out
+     - not laid out
+     - missed by 1.39 ns
+   * - grade (built)
+     - 57,381
+     - 11,244
+     - 988,768
+     - 163,209
+     - missed by 1.36 ns
+
+Synthesis's own estimate is pessimistic here, as on the derivative, whose
+layout closed with +0.387 ns after an estimate that missed by 1.17 ns.
+
+Placements and global routes
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - placed core_clk WNS (ns)
+     - edges over / tracks
+     - setup after the global route's repair (ns)
+   * - 0
+     - release 2.1 RTL at 7.692 ns, derivative's settings
+     - -1.767 (80 endpoints, solver fetch)
+     - not routed
+     - not routed
+   * - 1
+     - grade RTL, SRAM read registers moved after global placement
+     - stopped: FLW-0091, a read net already had a placement buffer
+     - none
+     - none
+   * - 2
+     - grade RTL, read registers held at their pins through global
+       placement
+     - -0.169 (16 endpoints, solver ``front_channel[2]`` to
+       ``linear_value``)
+     - 313 / 316, 195 of them at the bank's east end
+     - +0.051 (SRAM read)
+   * - 3
+     - as 2, east channel 60 um, lane registers held through the
+       placement improver
+     - not taken
+     - 12 / 12
+     - +0.084 (SRAM read)
+   * - 4
+     - as 3, bank corners thinned to 15 % instead of 25 %
+     - not taken
+     - 32 / 35
+     - not read
+   * - 5
+     - as 3, built to GDS
+     - as 3
+     - 12 / 12
+     - +0.084
+
+Trial 0 set the RTL patch: its 80 failing endpoints were the solver's
+fetch from ``step`` through the decode of the sum kind. With the kind
+registered from the next step and the first-point flag copied at each
+accumulator (trial 2), the worst placed core path is -0.169 ns, within the
+5 % of the period (-0.385 ns) that the plan allows, and the SRAM reads
+read +0.361 ns with the registers at the pins. The link inputs miss by
+0.292 ns on ideal clocks, as on the derivative, until their capture
+branches are built.
+
+In trial 2 the phase generator and the read-port multiplexers sat further
+east in the slot than on the derivative, and the wires from the upper lane
+channel into the slot passed the bank's east end in the 40 um east
+channel, where Metal2 overflowed on 195 gcell edges. The 60 um channel of
+trial 3 took that overflow away; the 12 edges left are over by one track
+each, 8 of them at the bank's west corners where the lane sums pass the
+SRAMs' west ends, all with free tracks. Thinning those corners harder
+(trial 4) moved the placement and gave 32 edges, so it was not kept. The
+plan's zero was not reached.
+
+Placement repeats exactly at 8 threads: trial 5 rebuilt trial 3's global
+route edge for edge.
+
+Routing and the routed repair
+-----------------------------
+
+The routed repair ran on the sign-off's corners (``flow/corners.tcl``) with
+the derivative's margins of 0.05 ns: ``repair_design`` found 6 slew and 18
+capacitance violations on the extracted wires and inserted 16 buffers,
+after which the worst setup slack was -0.809 ns; ``repair_timing`` sized 10
+cells to reach +0.064 ns, and 4 hold buffers took hold from +0.039 to
++0.090 ns. Detailed routing ended with no violation, and the antenna check
+with none. Final DEF ``3ee730430b9c5bc9...``, utilization 57.7 %.
