@@ -127,3 +127,116 @@ after which the worst setup slack was -0.809 ns; ``repair_timing`` sized 10
 cells to reach +0.064 ns, and 4 hold buffers took hold from +0.039 to
 +0.090 ns. Detailed routing ended with no violation, and the antenna check
 with none. Final DEF ``3ee730430b9c5bc9...``, utilization 57.7 %.
+
+The same DEF came out of ``make lanes4_130-gds`` in a fresh worktree of
+commit ``4cb55d1`` with an empty build folder, in 17 minutes from the
+sources to the GDS with seal ring and fill. The released levels built
+beside it in that worktree to their recorded DEFs: release 1.1 to
+``987da379...``, the ECO to ``61d92672...`` and the derivative to
+``60d9a9d7...``.
+
+First whole sign-off
+--------------------
+
+The grade's whole ``signoff run`` ran alone (``-j 10``, no other sign-off
+on the machine) on the layout above, from commit ``4cb55d1``. It took 114
+minutes, DRC ending last, and the machine's used memory peaked at
+25.8 GB, sampled every 10 s, with the released levels' and the grade's
+layout rebuilds above running beside it. Its verdict was SIGNOFF FAIL with
+26 checks passed and four failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+     - cause and action
+   * - sdc
+     - ``scan_in`` in the functional mode: [0, 2.308] ns against the
+       configuration's budget of at least 2.6 ns
+     - the budget was the derivative's 30 % of 8.695 ns; the grade's
+       configuration now gives 30 % of 7.692 ns (2.308 ns)
+   * - rtl
+     - 1,120 of 11,244 registers' next states differ, every one of them in
+       the accumulators of the lanes and the phase generator
+     - the sign-off's reading of the RTL merges the registered copies of
+       the first-point flag, which are equal from reset on, so the
+       accumulators' next states name another register than the netlist;
+       the equivalence check passed (6 of 6). The accumulators are listed
+       under ``[[retimed]]``
+   * - mutants
+     - 24 of 30 (80 %, bar 85 %)
+     - six survivors, listed in ``signoff/pending`` with the tool's
+       processor limit on the proofs, which still stands
+   * - record
+     - no row of the level in ``runs/signoff.csv``
+     - the next run records
+
+What it measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast (ns)
+     - hold slow / typical / fast (ns)
+   * - func
+     - +0.065 / +0.809 / +0.920
+     - +0.313 / +0.175 / +0.091
+   * - shift
+     - +12.923 / +15.245 / +16.575
+     - +0.196 / +0.108 / +0.043
+
+Setup TNS is 0 in every mode and corner. The worst setup path is an SRAM
+read (``u_set0_ord3`` bit 48 into its register at the pin), and the worst
+hold path the shift mode's FIFO B read-pointer synchronizer at the fast
+corner. Further figures: 57,359 cells after synthesis by the sign-off's
+count (the derivative's 56,748), die 6,922,161 um2, utilization 57.7 %,
+power 41.2 mW in the workload at the typical corner, static IR drop 0.35 %
+(VDD) and 0.33 % (VSS), DRC 0 with density, LVS 25 of 25, goals 6 of 6
+(``result_cycles`` 4,893, ``result_time_margin_ns`` -4,899).
+
+Own checks
+----------
+
+Every own check ran on the routed layout and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock report, ``func``, slow / fast
+     - skew over every sink 0.392 / 0.191 ns (0.6), registers alone 0.365
+       / 0.172 ns (0.5), insertion 2.659 / 1.136 ns (3.3)
+   * - clock report, ``shift``, slow / fast
+     - 0.478 / 0.241 ns over every sink and over the registers, insertion
+       2.783 / 1.192 ns
+   * - capture table, slow / fast
+     - worst setup 0.608 / 0.920 ns, hold 0.910 / 1.386 ns, spread
+       0.099 / 0.049 ns (0.4), all 46 pin edges
+   * - utilization
+     - 57.7 %
+   * - IR drop and current density
+     - both rails within the LEF's DC current limits
+   * - scan shift
+     - four chains of 2,812 cycles each
+   * - four-state check
+     - ``spi_miso``, ``irq`` and ``scan_out`` known after reset, RTL and
+       netlist
+   * - floorplan check
+     - PASS with no finding: every lane register in its half-channel,
+       every SRAM read register within 40 um of its pin edge
+
+The SRAMs' clock pins keep the flow's lead of 0.05 ns at the tree and no
+further offset. Measured against the mean tree delay of the registers that
+take each SRAM's read data, the lead is -0.066 to +0.221 ns at the slow
+corner and -0.031 to +0.076 ns at the fast one; ``u_set0_ord3`` is the one
+clocked after its registers, and its read path is the worst setup path.
+
+Not reached
+-----------
+
+* Global routing overflow of zero: 12 gcell edges over by one track.
+* The memory peak of the grade's sign-off alone: the sampled peak of
+  25.8 GB includes the layout rebuilds that ran beside it.

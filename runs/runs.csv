@@ -34,3 +34,4 @@ lanes4_130_02_trial1,25255dd,place,,,,,,,57381,"grade RTL, SRAM read registers m
 lanes4_130_02_trial2,25255dd,grt,0.051,0.000,,316,,,57381,"grade RTL, read registers held at their pins: placed core_clk -0.169 ns; global route 313 edges over by 316 tracks, 195 at the bank's east end (40 um east channel)"
 lanes4_130_02_trial3,25255dd,grt,0.084,0.000,,12,,,57381,"as trial 2 with a 60 um east channel and lane registers held through the placement improver: 12 edges over by one track each, all with free tracks"
 lanes4_130_02_trial4,25255dd,grt,,,,35,,,57381,"as trial 3 with the bank's corners thinned to 15 %: 32 edges over by 35 tracks; not kept"
+lanes4_130_02_first_pass,4cb55d1,signoff,0.065,0.000,0.043,12,0,1335790,75819,"grade first whole sign-off alone (114 min): SIGNOFF FAIL, 26 pass; failed sdc (scan_in budget of 115 MHz), rtl (first-point copies merged by the RTL reading), mutants 24/30, record; DRC 0, LVS 25/25, goals 6/6 (4893 cycles), power 41.2 mW; every own check passes; DEF 3ee73043"
