@@ -206,6 +206,9 @@ of the filling set, or is dropped. A point is dropped when:
 * any of the taps ``n - 1`` to ``n + 2`` of either ADC is missing or not
   valid
 
+On the 130 MHz grade the two limits are 39 and 52 core cycles (300 and
+400 ns, three and four sample periods at 7.692 ns).
+
 The written points keep their order, so a scan of N frames with D dropped
 points fills addresses 0 to N - D - 1, and the fit uses M = N - D points.
 An interpolated channel beyond plus or minus 32,767 is saturated, and the
@@ -233,6 +236,9 @@ lanes) upwards. The solves between and after the passes take more than 500
 cycles, so shorter scans back to back, down to the length at which a scan
 is shorter than its fit, lose scans, and each loss is reported. The chip
 with two lanes loses two of eight 64-point scans in the testbench's train.
+On the 130 MHz grade a scan fills in 26N core cycles, so the bound
+guarantees every scan from N = 54; as built, scans of 42 points or more keep
+up (specification, "130 MHz grade").
 A frame is delivered once the receiver has seen the rising edge after its
 last beat, so a link clock that stops right after a frame's last falling
 edge holds that frame back until it runs again.

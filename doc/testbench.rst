@@ -522,6 +522,37 @@ basis sum                          2^26. The ring adds modulo 2^40, so bits 25:0
 The bench is not changed for the derivative, so these stand as listed
 misses (``signoff/pending``, ``yasp_chip_lanes4:mutants:all``).
 
+130 MHz grade
+-------------
+
+The grade ``yasp_chip_lanes4_130`` runs the derivative's twelve runs at
+``+period_ns`` 7.692 on its own copy of the sources, with one change: its
+bench patch (``derivative/lanes4_130/bench.patch``) adds the run
+``train_and_grade``, which runs the derivative's ``train`` and, after a
+chip reset, the grade's own trains, and the grade's design file gives it in
+place of ``train``, so that the level keeps twelve runs, the sign-off's
+limit. The grade's trains sit at its loss-free length as built: at
+7.692 ns a point fills in 26 cycles and back-to-back fits free their sets
+8M + 753 cycles apart, so scans of 42 points keep up and scans of 41 fall
+behind. ``train42`` (32 scans) must be fitted with no loss, every bank
+exact and ``LOST_SCANS`` at 0, and ``train41`` (32 scans) must lose scans
+with the same checks as the derivative's lossy train. Both cases are
+written by ``python3 model/gen_cases.py tests/cases 41 42`` into the
+grade's copy only, and the run reads them through ``+cases``. The run was
+seen to fail at ``+period_ns`` 8.695 (``train42`` loses 6 scans) and with
+the two trains swapped. All twelve runs pass with ``FIGURE result_cycles
+4893``; the 8-scan trains of the other runs are too short to show the
+boundary, since a fit that falls behind by 15 cycles a scan loses its first
+scan only after about 25 scans.
+
+Run in the grade's first whole sign-off, the mutants drew 30 over all
+modules and 20 in control logic from the grade's RTL and caught 24 of 30
+(80 %) and 19 of 20 (95 %). Five survivors are those of the derivative's
+table above. The sixth, ``yasp_solver.sv:681``, inverts bit 2 of the count
+of the amplitude numerator's bits for one bit position; it was not
+analysed, and stands as a listed miss with the others
+(``signoff/pending``, ``yasp_chip_lanes4_130:mutants:all``).
+
 Running it
 ----------
 
