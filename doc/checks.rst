@@ -29,8 +29,11 @@ Target                    Check                            Limit                
 ========================= ================================ ==================== =============================
 
 A level can add checks of its own by ``LISTED_CHECKS``, each a make
-target. The derivative adds ``lanes4-check``, the floorplan check of its
-placement by its own rules. Such a check that fails is reported as open,
+target. The derivative adds ``lanes4-check`` and the 130 MHz grade
+``lanes4_130-check``, the floorplan check of each placement by its own
+rules. On the grade that check also holds every register that takes an
+SRAM's read data within 40 um of the SRAM's pin edge and 60 um of its pin
+along it, and reads the die goal from the grade's sign-off configuration. Such a check that fails is reported as open,
 and does not fail the target, only where ``signoff/pending`` has a row
 under the check's name that quotes every finding of its log word for word.
 A new finding, a changed figure or a check that stops without its own
@@ -142,6 +145,14 @@ its tree delay, its depth (the cells from the pad to the pin) and its
 Manhattan distance from the pad's output. The check fails if a sink's clock
 path cannot be traced back to the pad through buffers, inverters, muxes and
 clock gates.
+
+The report also gives the skew over the registers alone, without the SRAM
+clock pins, and for each SRAM its lead: the mean tree delay of the
+registers that take its read data less the SRAM clock pin's. A level that
+holds its registers to a tighter skew than every sink gives that limit as
+``REGISTER_SKEW_LIMIT`` (the grade: 0.5 ns over the registers, 0.6 ns over
+every sink), and one whose functional SDC is its own gives it in
+``FUNC_SDC`` of ``scripts/checks.mk``.
 
 The check fails unless the clock pins of all six SRAMs are among the sinks,
 and it fails on a layout without a clock tree. The other clocks of the

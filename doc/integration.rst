@@ -33,6 +33,16 @@ timing models           written again from the ECO's layout
 A host that runs release 1.1 parts and release 1.2 parts tells them apart by
 ``ID`` bits 7:4 and uses SCAN_DONE only on version 2.
 
+The 130 MHz grade
+-----------------
+
+``yasp_chip_lanes4_130`` is the four-lane derivative with a core clock of
+130 MHz (7.692 ns). Pins, pad order, registers, modes and ``ID`` are the
+derivative's; the board gives the faster clock, and the results of a fit
+leave sooner in time. It has its first routed layout and sign-off and is
+not released: its hand-off views, pad table and capture table come with
+release 3.0. Its timing corners are those of the derivative below.
+
 The four-lane derivative
 ------------------------
 
