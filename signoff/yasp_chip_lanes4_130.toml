@@ -53,11 +53,11 @@ name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 
-# 30 % of the 7.692 ns period, as the functional SDC sets it
+# 30 % of the 7.692 ns period (2.3076 ns), as the functional SDC sets it
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 2.308]
+input_ns = [0.0, 2.307]
 
 [[timing.port]]
 name = "scan_out*"
