@@ -196,6 +196,13 @@ power 41.2 mW in the workload at the typical corner, static IR drop 0.35 %
 (VDD) and 0.33 % (VSS), DRC 0 with density, LVS 25 of 25, goals 6 of 6
 (``result_cycles`` 4,893, ``result_time_margin_ns`` -4,899).
 
+A second whole run with ``--record`` (commit ``b1e1aa8``, alone, ``-j
+12``) was stopped after 14 minutes: its sdc check failed again, because the
+SDC's 30 % of 7.692 ns is 2.3076 ns and the first fix had set the budget to
+2.308 ns. The budget is now 2.307 ns, which an sdc run of its own passed
+(24 of 24), and the whole run with ``--record`` was started again from
+commit ``02a8394``.
+
 Own checks
 ----------
 
