@@ -203,6 +203,20 @@ SDC's 30 % of 7.692 ns is 2.3076 ns and the first fix had set the budget to
 (24 of 24), and the whole run with ``--record`` was started again from
 commit ``02a8394``.
 
+Recorded whole sign-off
+-----------------------
+
+The whole run with ``--record`` from commit ``02a8394``, alone on 12
+cores, took 111 minutes and ended SIGNOFF OPEN with 28 checks passed and
+one open, the mutant bar, which ``signoff/pending`` lists. The sdc check
+passed 24 of 24 and the rtl check 7 of 7, with 590 of 35,126 compare
+points resting on 20,000 random cycles rather than a proof (the lanes'
+products, as the check's note says). Its slack, power, IR drop, DRC, LVS
+and goals are those of the first run above, on the same layout. The
+machine's used memory peaked at 24.4 GB, sampled every 10 s, with CI
+running on three other cores during its first 23 minutes. The run wrote
+the level's figures to ``runs/signoff.csv``.
+
 Own checks
 ----------
 
@@ -245,5 +259,6 @@ Not reached
 -----------
 
 * Global routing overflow of zero: 12 gcell edges over by one track.
-* The memory peak of the grade's sign-off alone: the sampled peak of
-  25.8 GB includes the layout rebuilds that ran beside it.
+* The memory peak of the grade's sign-off with nothing beside it: the
+  sampled peaks of 25.8 and 24.4 GB include the layout rebuilds and CI
+  that ran on other cores.

@@ -35,3 +35,4 @@ lanes4_130_02_trial2,25255dd,grt,0.051,0.000,,316,,,57381,"grade RTL, read regis
 lanes4_130_02_trial3,25255dd,grt,0.084,0.000,,12,,,57381,"as trial 2 with a 60 um east channel and lane registers held through the placement improver: 12 edges over by one track each, all with free tracks"
 lanes4_130_02_trial4,25255dd,grt,,,,35,,,57381,"as trial 3 with the bank's corners thinned to 15 %: 32 edges over by 35 tracks; not kept"
 lanes4_130_02_first_pass,4cb55d1,signoff,0.065,0.000,0.043,12,0,1335790,75819,"grade first whole sign-off alone (114 min): SIGNOFF FAIL, 26 pass; failed sdc (scan_in budget of 115 MHz), rtl (first-point copies merged by the RTL reading), mutants 24/30, record; DRC 0, LVS 25/25, goals 6/6 (4893 cycles), power 41.2 mW; every own check passes; DEF 3ee73043"
+lanes4_130_02_recorded,02a8394,signoff,0.065,0.000,0.043,12,0,1335790,75819,"grade whole sign-off with --record, alone on 12 cores (111 min, peak 24.4 GB with CI on 3 cores for 23 min): SIGNOFF OPEN, 28 pass, open mutants 24/30; sdc 24/24, rtl 7/7 with the first-point copies as retimed; DEF 3ee73043"

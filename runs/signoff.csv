@@ -47,3 +47,20 @@ yasp_chip_lanes4,setup_slack_ns,0.386962
 yasp_chip_lanes4,synth_cells,56748
 yasp_chip_lanes4,timed_endpoints,51534
 yasp_chip_lanes4,wire_length_um,4.4713e+06
+yasp_chip_lanes4_130,bench_fit_lanes,4
+yasp_chip_lanes4_130,bench_result_cycles,4893
+yasp_chip_lanes4_130,cell_area_um2,1.33579e+06
+yasp_chip_lanes4_130,core_area_um2,3.62948e+06
+yasp_chip_lanes4_130,die_area_um2,6.92216e+06
+yasp_chip_lanes4_130,excepted_endpoints,8949
+yasp_chip_lanes4_130,exceptions,18
+yasp_chip_lanes4_130,hold_slack_ns,0.042716
+yasp_chip_lanes4_130,max_delays_ns,57.692
+yasp_chip_lanes4_130,period_ns,7.692
+yasp_chip_lanes4_130,power_mw,41.2037
+yasp_chip_lanes4_130,result_latency_margin,-1107
+yasp_chip_lanes4_130,result_time_margin_ns,-4898.98
+yasp_chip_lanes4_130,setup_slack_ns,0.064817
+yasp_chip_lanes4_130,synth_cells,57359
+yasp_chip_lanes4_130,timed_endpoints,51578
+yasp_chip_lanes4_130,wire_length_um,4.68394e+06
