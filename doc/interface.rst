@@ -139,14 +139,17 @@ Beat   ``pos_data[3:0]``                                  ``frame``
 The position is a signed 32-bit count of stage steps. The latch time has 4
 integer bits, equal to the low 4 bits of the sample count of the sample at
 or just before the latch, and 12 fraction bits. A position frame may follow
-the previous one directly or after any gap.
+the previous one directly or after any gap. The receiver delivers a position
+frame at the rising edge after beat 11 and only watches beats 12 to 19. A
+frame marker there counts as a malformed frame and gives the next frame the
+break mark, but the frame already delivered is used.
 
 Malformed frames
 ~~~~~~~~~~~~~~~~
 
 A receiver starts a frame on a rising-edge beat with ``frame`` high. The
-following are malformed, and the frame is discarded and counted in the
-link's ``LINK_ERR_*`` counter:
+following are malformed, and the frame, unless already delivered, is
+discarded and counted in the link's ``LINK_ERR_*`` counter:
 
 * ``frame`` high on a falling-edge beat (the receiver then waits for the
   next rising-edge beat with ``frame`` high)
@@ -163,12 +166,12 @@ the same effect. A position frame with the break mark is used normally.
 
 Each link's FIFO holds four frames. At the specified core clock the core
 takes every frame long before the next one is complete, so a FIFO can only
-fill while ``core_clk`` runs far slower than specified. A frame that finds
-the FIFO full is lost and leaves the four frames in it untouched. The core
-receives those four unchanged and in order, and the next frame after them
-carries the break mark, whatever its sample count, and clears the history
-as above. A point whose taps lie on both sides of the lost frames is
-therefore dropped.
+fill while ``core_clk`` runs far slower than specified, or while position
+frames break the timing between the links. A frame that finds the FIFO full
+is lost and leaves the four frames in it untouched. The core receives those
+four unchanged and in order, and the next frame after them carries the break
+mark, whatever its sample count, and clears the history as above. A point
+whose taps lie on both sides of the lost frames is therefore dropped.
 
 Timing between the links
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,8 +180,9 @@ The position frame that latches at sample ``n`` (latch time integer bits
 equal to ``n`` mod 16) must be complete at the pins within 700 ns after the
 frame of sample ``n - 4`` is complete, and the frame of sample ``n + 2``
 must be complete on both ADC links within 300 ns after the position frame
-is complete. A position frame whose samples arrive later is dropped, as
-below.
+is complete. A position frame whose samples arrive up to about 1 us later
+is dropped, as below. Later samples can be paired with samples 16 periods
+older, because the latch time carries only 4 integer bits.
 
 Scans
 -----
@@ -189,9 +193,12 @@ It starts at the first position frame that enters the core after a
 It ends after exactly N position frames, whether each gave a point or was
 dropped, so the end of a scan never depends on the ADC links. Position
 frames that the receiver discards as malformed never reach the core and
-are not counted. Under ``RUN`` the next scan starts, and is judged lost or
-not, at its own first position frame. A host that
-sees no position frames can end a filling scan with ``CTRL.ABORT``.
+are not counted. A position frame enters the core when the resampler has
+written or dropped its point. Under ``RUN`` the next scan starts, and is
+judged lost or not, at its own first position frame. RUN is looked at when
+a scan ends. The scan that it arms starts at the next position frame, and
+only ABORT cancels it. A host that sees no position frames can end a
+filling scan with ``CTRL.ABORT``.
 
 Each position frame gives one point, which is written to the next address
 of the filling set, or is dropped. A point is dropped when:
@@ -202,7 +209,8 @@ of the filling set, or is dropped. A point is dropped when:
   more)
 * sample ``n + 2`` has not reached the history of both ADCs within 46 core
   cycles (four sample periods) after the position frame was taken from the
-  FIFO
+  FIFO; the wait ends, and the point is dropped, as soon as a history is
+  cleared
 * any of the taps ``n - 1`` to ``n + 2`` of either ADC is missing or not
   valid
 
@@ -228,20 +236,22 @@ frames are counted but not stored, ``IRQ_STATUS.OVERRUN`` is set and
 fit engine takes a full set when it is idle, and frees it after the last
 read of the last pass.
 
-A fit of four passes frees its set at most 32M / ``FIT_LANES`` + 960 core
-cycles after the scan's last position frame enters the core (8M + 960 with
-four lanes, 16M + 960 with two), and a scan fills in 23N core cycles, so
-back-to-back scans are all fitted from N = 64 (four lanes) or N = 138 (two
-lanes) upwards. The solves between and after the passes take more than 500
-cycles, so shorter scans back to back, down to the length at which a scan
-is shorter than its fit, lose scans, and each loss is reported. The chip
-with two lanes loses two of eight 64-point scans in the testbench's train.
+A fit of four passes that finds the engine idle frees its set at most 32M /
+``FIT_LANES`` + 960 core cycles after the scan's last position frame enters
+the core (8M + 960 with four lanes, 16M + 960 with two), and a scan fills in
+23N core cycles, so back-to-back scans are all fitted from N = 64 (four
+lanes) or N = 138 (two lanes) upwards. The solves between and after the
+passes take more than 500 cycles, so shorter scans back to back, down to the
+length at which a scan is shorter than its fit, lose scans, and each loss is
+reported. The chip with two lanes loses two of eight 64-point scans in the
+testbench's train.
 On the 130 MHz grade a scan fills in 26N core cycles, so the bound
 guarantees every scan from N = 54; as built, scans of 42 points or more keep
 up (specification, "130 MHz grade").
 A frame is delivered once the receiver has seen the rising edge after its
-last beat, so a link clock that stops right after a frame's last falling
-edge holds that frame back until it runs again.
+last data beat (beat 9 of an ADC frame, beat 11 of a position frame), so a
+link clock that stops right after that beat's falling edge holds the frame
+back until it runs again.
 
 Results and the result lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,12 +289,13 @@ read        ``0x03``, address, dummy, then MISO gives data 15:0  40
 =========== ==================================================== =========
 
 During a read, MISO gives the register's bits 15 to 0 in the fourth and
-fifth bytes and is low at all other times. Any other command byte makes the
-slave ignore the rest of the transfer. Bits after the last byte of an
-access are ignored, and a transfer that ends early does nothing, except
-that a write takes effect once its 32nd bit has been sampled, whatever
-``spi_cs_n`` does afterwards. The dummy byte gives the core time to fetch a
-register value across the clock boundary.
+fifth bytes. ``spi_miso`` is low whenever it does not carry the data bits of
+a read, also while ``spi_cs_n`` is high. Any other command byte makes the
+slave ignore the rest of the transfer. Bits after the last byte of an access
+are ignored, and a transfer that ends early does nothing, except that a
+write takes effect once its 32nd bit has been sampled, whatever ``spi_cs_n``
+does afterwards. The dummy byte gives the core time to fetch a register
+value across the clock boundary.
 
 =================================== ==========
 SPI timing (at the pins)            value
@@ -336,6 +347,7 @@ at 1. Configuration registers (``SCAN_LEN``, ``PASSES``, ``REF_CH``,
 kept with its set, and its fit uses those values, so a write during a scan
 takes effect from the next one. ``CTRL.CORR_EN`` is taken when the fit
 starts. Reads of unused addresses return 0 and writes to them are ignored.
+Bits outside a register's fields read 0, and writes to them are ignored.
 
 ======= ================== ====== ======== =====================================================
 Address Name               Access Reset    Contents
@@ -389,7 +401,7 @@ Bit Name          Function
 === ============= ======================================================================
 0   RUN           scans follow each other while set
 1   START         write 1 to start one scan when none is running; reads 0
-2   ABORT         write 1 to end a filling scan at once and free its set; clears RUN; reads 0
+2   ABORT         write 1 to end a running scan (a lost one too) at once and free its set, or to cancel a START that waits for its first position frame; clears RUN; reads 0
 3   LOCK          result lock, as above
 4   LINK_RST_A    soft reset of ADC link A while set
 5   LINK_RST_B    soft reset of ADC link B while set
@@ -426,9 +438,10 @@ request is granted (``STATUS[6]``) when that set is free and the filling
 side does not take it in the same cycle; the filling side always wins. While
 granted, the set stays in read-back and no scan can use it. Every write to
 ``RB_CTRL`` with bit 15 set reads the three words at ``RB_CTRL[8:0]`` into
-``RB_*`` within 8 core cycles. Clearing bit 15 frees the set, and changing bit 12 while granted frees the
-old set and requests the other. A set holds
-the points of the last scan that filled it, until a scan fills it again.
+``RB_*`` within 8 core cycles of the write, or of the grant if the set is
+not yet granted. Clearing bit 15 frees the set, and changing bit 12 while
+granted frees the old set and requests the other. A set holds the points of
+the last scan that filled it, until a scan fills it again.
 
 Interrupt
 ~~~~~~~~~

@@ -180,8 +180,9 @@ With ``M = 0`` no pass runs, passes used is 0, every channel is invalid,
 ``RES_REF`` and every result are 0, and ``RES_PERIOD`` is the period that
 would have been used.
 
-The fit engine frees its set and commits its results at most 8M + 960 core
-cycles (four lanes) after the scan's last position frame enters the core.
+A fit that finds the engine idle frees its set and commits its results at
+most 8M + 960 core cycles (four lanes) after the scan's last position frame
+enters the core.
 
 Registers and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~
