@@ -234,7 +234,8 @@ set ``s`` if that is free. If neither is free, the scan is lost: its N
 frames are counted but not stored, ``IRQ_STATUS.OVERRUN`` is set and
 ``LOST_SCANS`` increments. At the end of a scan its set becomes full. The
 fit engine takes a full set when it is idle, and frees it after the last
-read of the last pass.
+read of the last pass, or as it commits when the fit has no points
+(M = 0).
 
 A fit of four passes that finds the engine idle frees its set at most 32M /
 ``FIT_LANES`` + 960 core cycles after the scan's last position frame enters

@@ -133,8 +133,10 @@ simulated time (``+watchdog_us`` changes it).
    * - ``link_reset``
      - The soft reset of each link alone, one SPI access long, in the middle
        of a 32-point scan, with an SPI access and a link frame in the first
-       cycle allowed after it. A scan with link A held in reset, which must
-       end after its 16 frames with ``M`` = 0 and FIT_DONE. The clock of
+       cycle allowed after it. Two scans with link A held in reset, each of
+       which must end after its 16 frames with ``M`` = 0 and FIT_DONE, leave
+       its set free and named in ``STATUS[7]``, and have a read-back request
+       for that set granted. The clock of
        ADC B, and then that of ADC A, stopped for 2 us in the middle of a
        scan. The counts of
        written and dropped points must follow the rules below, and the
