@@ -4,7 +4,8 @@
 ECO_NAME := scan_done
 ECO_ROOT := build/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_ROOT)/src
-ECO_PATCHES := eco/$(ECO_NAME)/rtl.patch eco/$(ECO_NAME)/model.patch eco/$(ECO_NAME)/bench.patch
+ECO_PATCHES := eco/$(ECO_NAME)/rtl.patch eco/$(ECO_NAME)/model.patch eco/$(ECO_NAME)/bench.patch \
+  eco/set_free/rtl.patch $(wildcard eco/set_free/bench.patch)
 ECO_COPIED := rtl model tb tests flow/yasp_func.sdc
 ECO_SYNTH_DIR := $(ECO_ROOT)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/yasp_chip.v

@@ -21,14 +21,14 @@ $(EQ_DIR)/reference/ref.v: $(SYNTH_DIR)/inputs.sha256
 # folder's real path with its inputs one folder below. It also takes cells marked as pads for boxes, which would
 # stop scan_en = 0 at its pad, so the job reads a copy of the pad Liberty without that mark. The arguments are
 # the check's name, its golden (the reference, or a netlist), the netlist, the constants, and sed commands that
-# turn the reference's job into the one wanted.
+# turn the reference's job into the one wanted, and the synthesis stages given as hints when they are not the chip's.
 define eqcheck_run
 	@set -e; \
 	work=$$(realpath build)/eqcheck/$(1); \
 	rm -rf $$work; mkdir -p $$work/in $$work/net $$work/lib; \
 	cp $(2) $$work/in/ref.v; \
 	if [ -f $(2).boxes ]; then cp $(2).boxes $$work/in/; fi; \
-	cp -r $(SYNTH_DIR)/stages $$work/in/stages; \
+	cp -r $(or $(6),$(SYNTH_DIR)/stages) $$work/in/stages; \
 	cp $(3) $$work/net/yasp_chip.v; \
 	sed -e '/^ *pad_cell : true;/d' $(EQ_PAD_LIBERTY) > $$work/lib/sg13g2_io_logic.lib; \
 	grep -q 'cell (sg13g2_IOPadIn)' $$work/lib/sg13g2_io_logic.lib; \

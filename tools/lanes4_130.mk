@@ -17,8 +17,8 @@ L130_SDC := $(L130_SRC)/flow/yasp_flow.sdc
 L130_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/yasp_chip/$(L130_VARIANT)
 L130_REPORTS := $(LAYOUT_WORK)/reports/ihp-sg13g2/yasp_chip/$(L130_VARIANT)
 
-.PHONY: lanes4_130-sources lanes4_130-synth lanes4_130-floorplan lanes4_130-place lanes4_130-cts lanes4_130-grt \
-  lanes4_130-route lanes4_130-gds lanes4_130-timing lanes4_130-check lanes4_130-clean
+.PHONY: lanes4_130-sources lanes4_130-synth lanes4_130-equiv lanes4_130-floorplan lanes4_130-place lanes4_130-cts \
+  lanes4_130-grt lanes4_130-route lanes4_130-gds lanes4_130-timing lanes4_130-check lanes4_130-clean
 
 lanes4_130-sources: $(L130_SRC)/patched.sha256
 lanes4_130-synth: $(L130_SYNTH_NETLIST)
@@ -34,6 +34,18 @@ $(L130_SYNTH_DIR)/inputs.sha256: $(L130_SRC)/patched.sha256 tools/synth.tcl
 
 $(L130_SYNTH_NETLIST): $(L130_SYNTH_DIR)/inputs.sha256
 	$(call derived_synth,$(L130_SRC))
+
+# The grade's synthesized netlist against a reference written from the grade's RTL, with the grade's synthesis
+# stages as hints, as equiv-synth does for the chip. The reference takes the RTL's own lane count.
+L130_EQ_REFERENCE := build/eqcheck/lanes4_130_reference/ref.v
+
+$(L130_EQ_REFERENCE): $(L130_SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	gatesyn ref --top yasp_chip $(KIT_LIBS) --findings $(@D)/findings.txt \
+	  -o $@ $(L130_RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -n 20 $(@D)/ref.log; exit 1; }
+
+lanes4_130-equiv: $(L130_SYNTH_NETLIST) $(L130_EQ_REFERENCE)
+	$(call eqcheck_run,lanes4_130_synth,$(L130_EQ_REFERENCE),$(L130_SYNTH_NETLIST),,,$(L130_SYNTH_DIR)/stages)
 
 # The layout: the chip's flow with the grade's configuration and the flow SDC of the grade's copy. The placer's
 # result depends on the thread count, so it is fixed.
