@@ -42,13 +42,14 @@ LANES4_CHECKS = CHECK_DEF=$(LANES4_RESULTS)/6_final.def CHECK_CHAINS=$(LANES4_RE
   XPROP_RTL="$(LANES4_RTL_FILES)" XPROP_NETLIST=$(LANES4_SYNTH_NETLIST) CLOCK_LIMITS="SKEW_LIMIT=0.5 INSERTION_LIMIT=3.3" \
   LISTED_CHECKS=lanes4-check
 # The grade holds every sink, SRAM clock pins included, to the
-# specification's 0.6 ns and its registers alone to 0.5 ns.
+# specification's 0.6 ns and its registers alone to 0.5 ns, and proves its
+# synthesized netlist against its RTL.
 L130_SIGNOFF_CONFIG := signoff/yasp_chip_lanes4_130.toml
 L130_CHECKS = CHECK_DEF=$(L130_RESULTS)/6_final.def CHECK_CHAINS=$(L130_REPORTS)/scan_chains.rpt \
   CHECK_SIGNOFF_RUN=build/signoff/yasp_chip_lanes4_130 CHECKS_DIR=build/checks/lanes4_130 \
   XPROP_DIR=build/checks/lanes4_130/xprop XPROP_RTL="$(L130_RTL_FILES)" XPROP_NETLIST=$(L130_SYNTH_NETLIST) \
   FUNC_SDC=$(L130_SRC)/flow/yasp_func.sdc CLOCK_LIMITS="SKEW_LIMIT=0.6 REGISTER_SKEW_LIMIT=0.5 INSERTION_LIMIT=3.3" \
-  LISTED_CHECKS=lanes4_130-check
+  LISTED_CHECKS="lanes4_130-check lanes4_130-equiv"
 SIGNOFF_LOGS := build/signoff/logs
 # cores of each sign-off, pinned to its own set where the machine has 15.
 # Two sign-offs run at a time: with three side by side the memory of 47 GB
@@ -140,8 +141,8 @@ ci-lanes4: lanes4-synth
 	signoff run $(LANES4_SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/ci_lanes4
 	signoff run $(LANES4_SIGNOFF_CONFIG) -j 4 --early $(LANES4_SYNTH_NETLIST) --out build/signoff/early_lanes4
 
-# The grade's sources on its copy, and its early sign-off on its synthesized netlist
-ci-lanes4_130: lanes4_130-synth
+# The grade's sources on its copy, its synthesized netlist against its RTL, and its early sign-off on that netlist
+ci-lanes4_130: lanes4_130-synth lanes4_130-equiv
 	signoff run $(L130_SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff/ci_lanes4_130
 	signoff run $(L130_SIGNOFF_CONFIG) -j 4 --early $(L130_SYNTH_NETLIST) --out build/signoff/early_lanes4_130
 
