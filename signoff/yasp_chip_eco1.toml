@@ -1,7 +1,7 @@
 include = "signoff/yasp_chip_eco1.limits.toml"
 design = "design_eco1.json"
 
-# ECO scan_done on release 1.1: the patched RTL, its synthesized netlist and the ECO's layout
+# ECOs scan_done and set_free on release 1.1: the patched RTL, its synthesized netlist and the layout of both
 [files]
 synth = "build/eco/scan_done/synth/yasp_chip.v"
 def = "build/flow/results/ihp-sg13g2/yasp_chip/eco1/6_final.def"
@@ -15,6 +15,22 @@ gds = "build/flow/results/ihp-sg13g2/yasp_chip/eco1/6_final_fill.gds"
 start = "build/flow/results/ihp-sg13g2/yasp_chip/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  "_070762_",
+  "_070763_",
+  "_070764_",
+  "_070765_",
+  "_070766_",
+  "_070767_",
+  "_070771_",
+  "_070773_",
+  "_070774_",
+  "_070775_",
+  "_070776_",
+  "_070777_",
+  "_070778_",
+  "_070779_",
+  "_070780_",
+  "_070781_",
   "_071919_",
   "_071920_",
   "_071921_",
@@ -119,6 +135,8 @@ except = [
   "_072070_",
   "_072071_",
   "_072072_",
+  "_074347_",
+  "_074348_",
   "_074454_",
   "_074455_",
   "_074456_",
@@ -129,12 +147,12 @@ except = [
   "u_core.u_regs.irq_status_q[4]$_DFF_PN0_",
   "u_core.u_regs.scan_running_q$_DFF_PN0_",
 ]
-reason = "the dead gates of the three replaced cones are removed, and the three new flops join the core clock tree"
+reason = "the dead gates of the eight replaced cones are removed, and the three new flops join the core clock tree"
 
-# Bounds from the cone report (runs/eco_01_scan_done.rst), which the cones
-# step writes before any layout step runs: the patch copies 302 gates and adds 3
-# flops, and each new cell may bring one repair buffer; 110 cells of the
-# layout feed only the three changed pins; the patch touches 493 nets, and
+# Bounds from the cone report (runs/eco_02_set_free.rst), which the cones
+# step writes before any layout step runs: the patch copies 405 gates and adds 3
+# flops, and each new cell may bring one repair buffer; 128 cells of the
+# layout feed only the eight changed pins; the patch touches 644 nets, and
 # the router may move as many again.
 [[goal]]
 figure = "cells_moved"
@@ -142,15 +160,15 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 610
+max = 816
 
 [[goal]]
 figure = "cells_removed"
-max = 110
+max = 128
 
 [[goal]]
 figure = "nets_rerouted"
-max = 986
+max = 1288
 
 [[mode]]
 name = "func"
