@@ -93,12 +93,13 @@ reason = "the layout swaps the flops for scan flops and stitches four chains bet
 
 # Each accumulator of the phase generator and the lanes takes its own registered
 # copy of the first-point flag. The copies are equal to the tag line's last stage
-# from reset on, and the sign-off's reading of the RTL joins them, so the
-# accumulators' next states name another register than the netlist's. The
-# equivalence check proves the netlist against the RTL with the copies kept.
+# from reset on, and the sign-off's reading of the RTL joins them into one
+# register, so the copies are listed and what they feed rests on the random
+# runs. make lanes4_130-equiv proves the synthesized netlist against the RTL
+# with the copies kept.
 [[retimed]]
-registers = ["u_core.u_fit.g_lane*.u_lane.u_sums.*", "u_core.u_fit.u_phase_gen.g_two_slots.u_sums.*"]
-reason = "registered copies of the first-point flag, one for each accumulator, that the RTL reading joins into one register; proved by the equivalence check"
+registers = ["u_core.u_fit.sum_first_copy*"]
+reason = "registered copies of the first-point flag, one for each accumulator, that the RTL reading joins into one register; make lanes4_130-equiv proves the synthesized netlist equal to the RTL"
 
 # clock domain crossings and asynchronous inputs
 [[crossing]]
