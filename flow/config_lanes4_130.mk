@@ -36,6 +36,11 @@ export ROUTED_SIGNOFF_RC = 1
 export ROUTED_SETUP_MARGIN = 0.05
 export ROUTED_HOLD_MARGIN = 0.05
 
+# Then a setup ECO on the final wires, sizing only, to 0.1 ns
+# (flow/post_detail_route_eco.tcl).
+export POST_DETAIL_ROUTE_TCL = flow/post_detail_route_eco.tcl
+export ROUTED_ECO_SETUP_MARGIN = 0.1
+
 # The registers that take the SRAMs' read data are held at the pin edges
 # through global placement (flow/sram_read_registers.tcl, after the lane
 # regions) and released after it (flow/sram_read_registers_release.tcl,
