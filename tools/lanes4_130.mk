@@ -53,9 +53,12 @@ L130_THREADS := 8
 # the grade's own placement hooks join the digest of its place stage alone
 L130_PLACE_INPUTS := flow/sram_read_registers.tcl flow/sram_read_registers_release.tcl flow/lane_registers_hold.tcl \
   flow/lane_registers_release.tcl
+# and its setup ECO after detailed routing that of its route stage
+L130_ROUTE_INPUTS := flow/post_detail_route_eco.tcl
 L130_LAYOUT = $(MAKE) --no-print-directory LAYOUT_VARIANT=$(L130_VARIANT) LAYOUT_CONFIG=$(L130_CONFIG) \
   LAYOUT_NETLIST=$(L130_SYNTH_NETLIST) LAYOUT_SDC=$(L130_SDC) NUM_CORES=$(L130_THREADS) \
-  LAYOUT_INPUTS_place="$(LAYOUT_INPUTS_place) $(L130_PLACE_INPUTS)"
+  LAYOUT_INPUTS_place="$(LAYOUT_INPUTS_place) $(L130_PLACE_INPUTS)" \
+  LAYOUT_INPUTS_route="$(LAYOUT_INPUTS_route) $(L130_ROUTE_INPUTS)"
 
 lanes4_130-floorplan lanes4_130-place lanes4_130-cts lanes4_130-grt lanes4_130-route lanes4_130-gds: lanes4_130-%: lanes4_130-synth
 	$(L130_LAYOUT) layout-$*
