@@ -476,7 +476,40 @@ plan and the requirements alone, before its sources and layout.
      - Two release numbers for the four-lane derivative, while the grade
        pins release 2.1's DEF.
      - low
-     - The plan names release 2.1's layout (DEF ``60d9a9d7...``) as the one
-       that make builds.
+     - The README names the layout that make builds for each level by its
+       DEF digest.
      - a build of the released levels from a clean worktree compares
        their DEF digests (``runs/lanes4_130_02_first_pass.rst``)
+
+Fit with no points
+------------------
+
+A fit with no points (M = 0) was traced through the scan set states of
+``doc/interface.rst`` ("Scan sets", "Read-back") against the scan buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fit with M = 0 is acknowledged and done in the same cycle. The set
+       went from full to fitting on the acknowledge and missed the done, so
+       it stayed full or fitting until the other set's fit ended.
+       ``STATUS[7]`` kept the set of the fit before, a read-back request
+       for the set was never granted, and a train of short scans lost a
+       scan.
+     - high
+     - ECO ``set_free`` in every product: a full set whose fit is
+       acknowledged and done in one cycle becomes free and is named in
+       ``STATUS[7]``, and a fitting set is freed only by its own fit. The
+       two-lane chip takes it as an ECO on release 1.1's routed database
+       beside ``scan_done``, and the derivative and the grade in new
+       layouts.
+     - bench run ``link_reset``: two scans with link A held in reset, each
+       set free after its fit, named in ``STATUS[7]`` and granted for
+       read-back; 5 of its 443 checks fail on the RTL without the fix

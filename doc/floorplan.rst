@@ -406,7 +406,7 @@ their halves but gave a global route with 29 tracks of overflow.
 -------------
 
 The grade ``yasp_chip_lanes4_130`` keeps the derivative's structure and
-settings (``flow/config_lanes4_130.mk``) and changes three things, each
+settings (``flow/config_lanes4_130.mk``) and changes four things, each
 unset on the other levels.
 
 Core and die
@@ -459,12 +459,17 @@ multiplexers further east in the slot than on the derivative, and the wires
 between the upper lane channel and the slot then passed the bank's east
 end, where global routing overflowed on 195 gcell edges of Metal2 in the
 40 um east channel. The grade widens the east channel to 60 um
-(EAST_CHANNEL), which moves the bank and the position SRAMs 20 um west, and
-its global route then overflows on 12 gcell edges by one track each, 8 of
-them at the bank's west corners where the lane sums pass the SRAMs' west
-ends, all with free tracks (layout runs lanes4_130 02 to 04). Thinning those
-corners to 15 % instead of 25 % gave 32 edges, so the derivative's 25 %
-stays. Zero, which the plan asks for, was not reached.
+(EAST_CHANNEL), which moves the bank and the position SRAMs 20 um west. On
+the netlist of the RTL freeze its global route then overflowed on 12 gcell
+edges by one track each, 8 of them at the bank's west corners where the
+lane sums pass the SRAMs' west ends (layout runs lanes4_130 02 to 04).
+Thinning those corners to 15 % instead of 25 % gave 32 edges, so the
+derivative's 25 % stays. With the scan set fix the same settings give 102
+edges over by 108 tracks, all with free tracks: 62 of them on TopMetal1,
+where two nets from the upper lane channel cross the SRAM
+``u_set1_ord1``, and most of the rest along the long edges of that SRAM and
+of ``u_set0_ord3`` (run record eco_02). Zero, which the plan asks for, was
+not reached.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -481,3 +486,17 @@ register within the improver's reach of its region's edge while it runs,
 and ``flow/lane_registers_release.tcl`` frees them again. The region boxes
 are kept on the design as properties when the regions are removed, so the
 hold reads the same boxes that global placement used.
+
+Setup ECO after routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed repair sizes and buffers against the wires of the first
+detailed route, and routing its changes again moves some wires. On the
+grade's layout with the scan set fix the sign-off found one solver path
+(``sum_kind[0]`` to ``op_quad[17]``) at -0.048 ns, 0.13 ns below the
+repair's own figure. The grade therefore ends its route stage with a setup
+ECO (``flow/post_detail_route_eco.tcl``): the final wires are extracted
+again as the sign-off does it, the cells of every path within 0.1 ns
+(ROUTED_ECO_SETUP_MARGIN) are sized up where they stand, without buffers
+or moves, and only the nets that changed are routed again. On that layout
+it sized four cells and read the path at +0.123 ns.
