@@ -464,12 +464,12 @@ the netlist of the RTL freeze its global route then overflowed on 12 gcell
 edges by one track each, 8 of them at the bank's west corners where the
 lane sums pass the SRAMs' west ends (layout runs lanes4_130 02 to 04).
 Thinning those corners to 15 % instead of 25 % gave 32 edges, so the
-derivative's 25 % stays. With the scan set fix the same settings give 102
-edges over by 108 tracks, all with free tracks: 62 of them on TopMetal1,
-where two nets from the upper lane channel cross the SRAM
-``u_set1_ord1``, and most of the rest along the long edges of that SRAM and
-of ``u_set0_ord3`` (run record eco_02). Zero, which the plan asks for, was
-not reached.
+derivative's 25 % stays. With the scan set fix the same settings end
+global routing with 73 gcell edges over by one track each, all with free
+tracks, most of them along the long edges of ``u_set1_ord1`` and
+``u_set0_ord3`` and on TopMetal1 over ``u_set1_ord1``, which two nets from
+the upper lane channel cross (run record eco_02). Zero, which the plan asks
+for, was not reached.
 
 Lane registers
 ~~~~~~~~~~~~~~
