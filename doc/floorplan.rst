@@ -395,10 +395,10 @@ Lane registers
 ~~~~~~~~~~~~~~
 
 The regions end with global placement, as on the chip. On the built
-placement the floorplan check finds every register of lanes 0, 2 and 3 in
-its own half-channel, and 3 of lane 1's 488 registers up to 13.04 um west
-of the channel's middle, 3 um beyond the 10 um that the check allows for
-legalisation. This is left as a finding of the check: a split of the
+placement with the scan set fix the floorplan check finds every register of
+lanes 0, 1 and 2 in its own half-channel, and 2 of lane 3's 488 registers
+up to 14.48 um beyond its region, 4.5 um beyond the 10 um that the check
+allows for legalisation (on release 2.1, 3 of lane 1's at 13.04 um). This is left as a finding of the check: a split of the
 regions with a gap of 10 um each side of the middle kept the registers on
 their halves but gave a global route with 29 tracks of overflow.
 

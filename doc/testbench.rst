@@ -484,27 +484,28 @@ which ABORT ends a scan. On the patched RTL ``irq`` follows ABORT at the
 Four-lane derivative
 --------------------
 
-The four-lane derivative ``yasp_chip_lanes4`` runs the bench of release
-1.2, the frozen bench with the ECO's bench patch, unchanged: its design file
-gives the twelve runs of the ECO level with the same arguments, on the
-derivative's copy of the sources. The bench reads the lane count from
+The four-lane derivative ``yasp_chip_lanes4`` runs the bench of the ECO
+level, the frozen bench with the bench patches of ``scan_done`` and
+``set_free``: its design file gives the twelve runs of the ECO level with
+the same arguments, on the derivative's copy of the sources. The bench reads the lane count from
 ``ID`` (``FIGURE fit_lanes 4``), so it runs the trains of 64 and 32 points
 and holds the result latency to the four-lane bound. All twelve runs pass,
 with ``FIGURE result_cycles 4892`` (CI, ``make ci-lanes4``).
 
-Run ``l4_mutants`` (``signoff run signoff/yasp_chip_lanes4.toml -j 4 --only
-mutants``) drew its own 30 mutants over all modules and 20 in control logic
-from the four-lane RTL. It caught 24 of 30 (80 %, bar 85 %) and 19 of 20
-(95 %, bar 70 %). Every survivor's proof log is empty, as on the chip: the
-proofs still run under a processor limit of 20 s. The survivors:
+The whole sign-off of the derivative with the scan set fix
+(``runs/eco_02_set_free.rst``) drew its own 30 mutants over all modules and
+20 in control logic from the four-lane RTL. It caught 24 of 30 (80 %, bar
+85 %) and 20 of 20 (bar 70 %). Every survivor's proof log is empty, as on
+the chip: the proofs still run under a processor limit of 20 s. The
+survivors:
 
 ================================== ============================================================
 Survivor                           Reason, and the test that would catch it
 ================================== ============================================================
 ``yasp_solver.sv:181``,            The chip's survivors at the same lines, with the reasons in
-``yasp_fit_ctrl.sv:313``,          the table above: three argued equivalent, and an
-``yasp_divider.sv:65``,            out-of-range select index that the simulator reads as the
-``yasp_regs.sv:417``               right word. No run at the pins can catch them.
+``yasp_divider.sv:65``,            the table above: two argued equivalent, and an out-of-range
+``yasp_regs.sv:417``               select index that the simulator reads as the right word. No
+                                   run at the pins can catch them.
 ``yasp_clock_gate.sv:9``, test     New with the per-lane copies. In test mode a copy then loads
 input of lane 2's cosine and sine  only with the phase generator's enable, as in functional
 copy gate stuck low                mode; no functional run sees it. A scan capture pattern
@@ -519,10 +520,14 @@ basis sum                          2^26. The ring adds modulo 2^40, so bits 25:0
                                    runs with the solver's fetches printed: only Sc's fetches
                                    differ, by exactly 2^26, and every result word matches.
                                    No run at the pins can catch it.
+``yasp_solver.sv:657``, bit 2 of   Not analysed. The count reaches only the clamp of the
+the count of the amplitude         solver's scaled amplitude numerator, where the quotient
+numerator's bits for one bit       saturates.
+position
 ================================== ============================================================
 
-The bench is not changed for the derivative, so these stand as listed
-misses (``signoff/pending``, ``yasp_chip_lanes4:mutants:all``).
+These stand as listed misses (``signoff/pending``,
+``yasp_chip_lanes4:mutants:all``).
 
 130 MHz grade
 -------------
