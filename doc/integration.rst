@@ -9,9 +9,10 @@ models at the pins for both modes, parasitics, the netlist, the
 constraints of both modes and the pad order. The chip is not signed off.
 The open items stand in ``signoff/pending`` and the README gives the state.
 
-The hand-off is release 1.2: release 1.1's layout with the ECO
-``scan_done``, which adds the SCAN_DONE interrupt and reads version 2 in
-``ID``. ``HANDOFF_LAYOUT`` defaults to that layout.
+The hand-off is release 1.1's layout with two ECOs: ``scan_done`` (release
+1.2), which adds the SCAN_DONE interrupt and reads version 2 in ``ID``, and
+``set_free``, which frees the set of a fit with no points as the fit
+commits. ``HANDOFF_LAYOUT`` defaults to that layout.
 
 What changes from release 1.1
 -----------------------------
@@ -24,14 +25,20 @@ pins, pads, outline     none: the pad ring, the pin shapes and order, the die an
 ``ID`` register         reads 0xA522 (version 2) where release 1.1 read 0xA512
 ``irq``                 can also rise when a scan ends, with ``IRQ_EN[4]`` set
                         (``doc/interface.rst``, section Interrupt)
+scan sets               a fit with no points frees its set, which then reads free in
+                        ``STATUS`` and can be granted for read-back (``doc/interface.rst``,
+                        section Scan sets); on release 1.2 such a set stayed full until the
+                        other set's next fit ended
 scan chains             chain 1 holds three more flops and shifts 2,676 cycles (table below)
-GDS, netlists, SPEF     318 cells added in the register file and SPI read path, 110 removed,
-                        928 nets with new wires; every other cell stands where it stood
+GDS, netlists, SPEF     423 cells added in the register file, the SPI read path and the scan
+                        buffer's set control, 128 removed, 1,103 nets with new wires; every
+                        other cell stands where it stood
 timing models           written again from the ECO's layout
 ======================= ==========================================================================
 
-A host that runs release 1.1 parts and release 1.2 parts tells them apart by
-``ID`` bits 7:4 and uses SCAN_DONE only on version 2.
+A host that runs release 1.1 parts and later parts tells them apart by
+``ID`` bits 7:4 and uses SCAN_DONE only on version 2. ``set_free`` changes
+no register, so parts with and without it read the same ``ID``.
 
 The 130 MHz grade
 -----------------
@@ -46,7 +53,7 @@ release 3.0. Its timing corners are those of the derivative below.
 The four-lane derivative
 ------------------------
 
-``yasp_chip_lanes4`` is release 1.2's function with four fit lanes, a faster
+``yasp_chip_lanes4`` is the two-lane chip's function with four fit lanes, a faster
 grade in a die of its own (release 2.0). Its hand-off views come from its
 own layout with ``HANDOFF_LAYOUT=build/flow/results/ihp-sg13g2/yasp_chip/lanes4``
 (``make handoff`` and ``make handoff-check``, with ``HANDOFF_DIR`` a folder
@@ -54,7 +61,7 @@ of its own and ``HANDOFF_PAD_DOC=doc/pad_table_lanes4.rst``). What differs
 for the integrator:
 
 ======================= ==========================================================================
-View or pin             Four-lane derivative against release 1.2
+View or pin             Four-lane derivative against the two lanes
 ======================= ==========================================================================
 die                     2,631 um square (6,922,161 um2) against 2,571 um; core 1,905.12 um
                         square, seal ring, bond pads and pad ring built the same way
@@ -66,20 +73,21 @@ pads                    the same 59 pads in the same order on the same edges; th
 result latency          at most 6,000 core cycles from a scan's last point to ``irq`` (measured
                         4,892 in the workload run), against 10,000 (9,008)
 scan chains             four chains of the derivative's own lengths (below)
-power                   38.4 mW at the typical corner in the workload run (sign-off ``power``,
-                        release 2.0 run), against 42.2 mW for release 1.2; both are averages
-                        over the whole workload run
+power                   38.1 mW at the typical corner in the workload run (sign-off ``power``,
+                        run with the scan set fix), against 42.3 mW for the two-lane chip;
+                        both are averages over the whole workload run
 timing models, SPEF     written from the derivative's layout; the link pins' capture table is
                         ``doc/capture_table_lanes4.rst``
 ======================= ==========================================================================
 
 Registers, protocols, modes, supplies, clocks and corners are as for
-release 1.2. A host tells the grades apart by ``ID`` bits 3:0 (lane count).
+the two-lane chip. A host tells the grades apart by ``ID`` bits 3:0 (lane count).
 
-The scan shift check on the derivative's layout (release 2.0 run) shifts
-the four chains in 2,810, 2,809, 2,811 and 2,810 cycles; a tester uses
-these lengths. The hand-off views of the derivative were read back by
-``make handoff-check`` (every reader passes). Timed in OpenSTA on its
+The scan shift check on the derivative's layout with the scan set fix
+shifts the four chains in 2,811, 2,809, 2,810 and 2,810 cycles; a tester
+uses these lengths. The hand-off views of the derivative's layout with the
+scan set fix were read back by ``make handoff-check`` (every reader
+passes). Timed in OpenSTA on its
 netlist, SPEF and SDC with the Liberty of the table in "Corners and
 sign-off", the views give the sign-off's worst setup and hold slack in
 both modes at every corner within 10 ps, and the readback fails otherwise.
@@ -294,8 +302,8 @@ Interrupt.
 
 The hand-off netlist with the SPEF of each corner and the functional SDC as
 delivered gives this worst slack at the pins, in ns, in the readback of
-``make handoff-check`` on the layout of the capture table (release 2.1 run,
-runs/release_2_1.rst):
+``make handoff-check`` on the ECO's layout with the scan set fix, the
+layout of the capture table (runs/eco_02_set_free.rst):
 
 ================ ================ ================ ================
 Pins             Slow             Typical          Fast
@@ -304,7 +312,7 @@ Pins             Slow             Typical          Fast
 ADC link A       0.830 / 0.798    0.951 / 1.140    1.014 / 1.359
 ADC link B       0.826 / 0.728    0.949 / 1.095    1.013 / 1.326
 position link    1.877 / 1.342    1.987 / 1.833    2.062 / 2.135
-``spi_mosi``     7.779 / 9.294    8.057 / 9.529    8.204 / 9.685
+``spi_mosi``     7.775 / 9.294    8.055 / 9.529    8.204 / 9.684
 ``scan_in``      3.178 / 0.930    4.186 / 0.565    4.749 / 0.390
 ``spi_miso``     10.360 / 31.674  13.516 / 28.884  15.155 / 27.522
 ``irq``          3.349 / none     5.441 / none     6.441 / none
