@@ -552,12 +552,12 @@ the two trains swapped. All twelve runs pass with ``FIGURE result_cycles
 boundary, since a fit that falls behind by 15 cycles a scan loses its first
 scan only after about 25 scans.
 
-Run in the grade's first whole sign-off, the mutants drew 30 over all
-modules and 20 in control logic from the grade's RTL and caught 24 of 30
-(80 %) and 19 of 20 (95 %). Five survivors are those of the derivative's
-table above. The sixth, ``yasp_solver.sv:681``, inverts bit 2 of the count
-of the amplitude numerator's bits for one bit position; it was not
-analysed, and stands as a listed miss with the others
+Run in the grade's whole sign-off with the scan set fix, the mutants drew
+30 over all modules and 20 in control logic from the grade's RTL and caught
+24 of 30 (80 %) and 20 of 20. Five survivors are those of the derivative's
+table above (``yasp_solver.sv:681`` is the derivative's line 657, not
+analysed). The sixth is the chip's ``yasp_fit_ctrl.sv:313`` at line 316,
+argued equivalent in the chip's table. They stand as listed misses
 (``signoff/pending``, ``yasp_chip_lanes4_130:mutants:all``).
 
 Running it
