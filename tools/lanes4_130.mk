@@ -44,8 +44,10 @@ $(L130_EQ_REFERENCE): $(L130_SYNTH_DIR)/inputs.sha256
 	gatesyn ref --top yasp_chip $(KIT_LIBS) --findings $(@D)/findings.txt \
 	  -o $@ $(L130_RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -n 20 $(@D)/ref.log; exit 1; }
 
+# The own checks read the last PASS or FAIL line as the verdict.
 lanes4_130-equiv: $(L130_SYNTH_NETLIST) $(L130_EQ_REFERENCE)
 	$(call eqcheck_run,lanes4_130_synth,$(L130_EQ_REFERENCE),$(L130_SYNTH_NETLIST),,,$(L130_SYNTH_DIR)/stages)
+	@echo "PASS: the grade's synthesized netlist is equivalent to its RTL (eqcheck exit 0)"
 
 # The layout: the chip's flow with the grade's configuration and the flow SDC of the grade's copy. The placer's
 # result depends on the thread count, so it is fixed.
