@@ -33,8 +33,11 @@ target. The derivative adds ``lanes4-check`` and the 130 MHz grade
 ``lanes4_130-check``, the floorplan check of each placement by its own
 rules. On the grade that check also holds every register that takes an
 SRAM's read data within 40 um of the SRAM's pin edge and 60 um of its pin
-along it, and reads the die goal from the grade's sign-off configuration. Such a check that fails is reported as open,
-and does not fail the target, only where ``signoff/pending`` has a row
+along it, and reads the die goal from the grade's sign-off configuration.
+The grade also lists ``lanes4_130-equiv``, the equivalence proof of its
+synthesized netlist against its RTL, which passes only on an exit of 0.
+Such a check that fails is reported as open, and does not fail the target,
+only where ``signoff/pending`` has a row
 under the check's name that quotes every finding of its log word for word.
 A new finding, a changed figure or a check that stops without its own
 verdict still fails.
