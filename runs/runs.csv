@@ -36,3 +36,8 @@ lanes4_130_02_trial3,25255dd,grt,0.084,0.000,,12,,,57381,"as trial 2 with a 60 u
 lanes4_130_02_trial4,25255dd,grt,,,,35,,,57381,"as trial 3 with the bank's corners thinned to 15 %: 32 edges over by 35 tracks; not kept"
 lanes4_130_02_first_pass,4cb55d1,signoff,0.065,0.000,0.043,12,0,1335790,75819,"grade first whole sign-off alone (114 min): SIGNOFF FAIL, 26 pass; failed sdc (scan_in budget of 115 MHz), rtl (first-point copies merged by the RTL reading), mutants 24/30, record; DRC 0, LVS 25/25, goals 6/6 (4893 cycles), power 41.2 mW; every own check passes; DEF 3ee73043"
 lanes4_130_02_recorded,02a8394,signoff,0.065,0.000,0.043,12,0,1335790,75819,"grade whole sign-off with --record, alone on 12 cores (111 min, peak 24.4 GB with CI on 3 cores for 23 min): SIGNOFF OPEN, 28 pass, open mutants 24/30; sdc 24/24, rtl 7/7 with the first-point copies as retimed; DEF 3ee73043"
+eco_02_set_free_eco,a156226,signoff,0.571,0.000,0.026,,0,1217076,65839,"ECOs scan_done and set_free in one pass on release 1.1's routed database (DEF 6ee6a668): 405 gates copied, 3 flops, 128 removed; whole sign-off with --record on 7 cores beside the derivative's: SIGNOFF OPEN, 29 pass, open mutants 24/30; goals 0/423/128 moved/added/removed, 1,103 rerouted; frozen passes; all 6 own checks pass; hand-off readback passes"
+eco_02_set_free_lanes4,c42a1c6,signoff,0.721,0.000,0.078,14,0,1342400,75872,"derivative with the scan set fix, new layout (DEF fccba2f0), global route 13 edges over by 14 tracks; whole sign-off with --record on 8 cores beside the ECO's: SIGNOFF OPEN, 28 pass, open mutants 24/30; own checks 6 of 7, lanes4-check open (2 of lane 3's registers 14.48 um); hand-off readback passes"
+eco_02_set_free_grade_first,39e4054,signoff,-0.048,-0.048,,73,,,,"grade with the scan set fix, new layout (DEF eacdec1a), global route 73 edges over by one track; whole sign-off stopped after slack failed: sum_kind[0] to op_quad[17] at -0.048 ns, read +0.082 by the routed repair before its reroute; own routed timing -0.048 ns"
+eco_02_set_free_grade_eco,cb09131,route,0.123,0.000,0.077,73,0,,,"grade's route stage with the setup ECO after detailed routing: extracted -0.049 ns, 4 cells sized up, +0.123 ns (DEF 3bd4dfdc); own routed timing func slow +0.135, func fast hold +0.077, shift fast hold +0.035 ns"
+eco_02_set_free_grade,f7a3280,signoff,0.135,0.000,0.035,73,0,1344715,,"grade whole sign-off with --record on 7 cores (CI on 8 cores beside it for 12 min): SIGNOFF OPEN, 28 pass, open mutants 24/30; power 41.2 mW; result 4,893 cycles"
