@@ -163,8 +163,9 @@ corner. Their pad tables read the same as ``doc/pad_table.rst`` and
 ``doc/capture_table_lanes4.rst`` were written again from the new layouts.
 
 ``.ci/run`` passed on a clean clone of ``39e4054`` in 3,374 s at the lowest
-priority beside two sign-offs, and on a clean clone of ``b483315`` in 739 s
-on eight cores beside the grade's sign-off.
+priority beside two sign-offs, on a clean clone of ``b483315`` in 739 s
+on eight cores beside the grade's sign-off, and on a clean clone of
+``25e0ef7``, the commit of the README with these figures, in 485 s alone.
 
 What failed or was not run
 --------------------------
