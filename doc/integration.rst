@@ -11,8 +11,8 @@ The open items stand in ``signoff/pending`` and the README gives the state.
 
 The hand-off is release 1.1's layout with two ECOs: ``scan_done`` (release
 1.2), which adds the SCAN_DONE interrupt and reads version 2 in ``ID``, and
-``set_free``, which frees the set of a fit with no points as the fit
-commits. ``HANDOFF_LAYOUT`` defaults to that layout.
+``set_free``, which frees the set of a fit with no points as the engine
+takes it. ``HANDOFF_LAYOUT`` defaults to that layout.
 
 What changes from release 1.1
 -----------------------------

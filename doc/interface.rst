@@ -180,9 +180,9 @@ The position frame that latches at sample ``n`` (latch time integer bits
 equal to ``n`` mod 16) must be complete at the pins within 700 ns after the
 frame of sample ``n - 4`` is complete, and the frame of sample ``n + 2``
 must be complete on both ADC links within 300 ns after the position frame
-is complete. A position frame whose samples arrive up to about 1 us later
-is dropped, as below. Later samples can be paired with samples 16 periods
-older, because the latch time carries only 4 integer bits.
+is complete. A position frame whose samples arrive later can be dropped,
+as below, and samples about 1 us or more late can be paired with samples 16
+periods older, because the latch time carries only 4 integer bits.
 
 Scans
 -----
@@ -234,7 +234,7 @@ set ``s`` if that is free. If neither is free, the scan is lost: its N
 frames are counted but not stored, ``IRQ_STATUS.OVERRUN`` is set and
 ``LOST_SCANS`` increments. At the end of a scan its set becomes full. The
 fit engine takes a full set when it is idle, and frees it after the last
-read of the last pass, or as it commits when the fit has no points
+read of the last pass, or as it takes it when the fit has no points
 (M = 0).
 
 A fit of four passes that finds the engine idle frees its set at most 32M /
