@@ -428,6 +428,12 @@ row 3 in the resampler stuck low   ``test_mode`` rises. In test mode every histo
                                    pass with it.
 ================================== ============================================================
 
+The mutant check alone, run again at every level from commit ``173bf41``
+(``runs/mutants_retry_01.rst``), drew the same mutants and left the same
+survivors at each level. Its proofs again ended without a verdict: most
+left an empty log, and a few stopped at their limit of eight time frames
+with no difference found.
+
 The SCAN_DONE ECO
 -----------------
 

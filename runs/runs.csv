@@ -41,3 +41,8 @@ eco_02_set_free_lanes4,c42a1c6,signoff,0.721,0.000,0.078,14,0,1342400,75872,"der
 eco_02_set_free_grade_first,39e4054,signoff,-0.048,-0.048,,73,,,,"grade with the scan set fix, new layout (DEF eacdec1a), global route 73 edges over by one track; whole sign-off stopped after slack failed: sum_kind[0] to op_quad[17] at -0.048 ns, read +0.082 by the routed repair before its reroute; own routed timing -0.048 ns"
 eco_02_set_free_grade_eco,cb09131,route,0.123,0.000,0.077,73,0,,,"grade's route stage with the setup ECO after detailed routing: extracted -0.049 ns, 4 cells sized up, +0.123 ns (DEF 3bd4dfdc); own routed timing func slow +0.135, func fast hold +0.077, shift fast hold +0.035 ns"
 eco_02_set_free_grade,f7a3280,signoff,0.135,0.000,0.035,73,0,1344715,,"grade whole sign-off with --record on 7 cores (CI on 8 cores beside it for 12 min): SIGNOFF OPEN, 28 pass, open mutants 24/30; power 41.2 mW; result 4,893 cycles"
+mutants_retry_01_eco1,173bf41,mutants,,,,,,,,"mutant check alone on yasp_chip_eco1, 7 jobs, 228 s: 24/30 all, 19/20 control, OPEN by its row; same draw and survivors as the recorded sign-off; proofs of regs :417, fit_ctrl :313 and :117 stop at 8 time frames, the rest empty"
+mutants_retry_01_eco1_patience8,173bf41,mutants,,,,,,,,"scratch copy of the ECO's configuration with patience = 8, 4 jobs, 311 s: same figures, FAIL (no pending row for the scratch name); proofs still under prlimit --cpu=20"
+mutants_retry_01_chip,173bf41,mutants,,,,,,,,"mutant check alone on yasp_chip, 4 jobs, 345 s: 24/30 all, 18/20 control, OPEN by its row; every survivor's proof log empty"
+mutants_retry_01_lanes4,173bf41,mutants,,,,,,,,"mutant check alone on yasp_chip_lanes4, 4 jobs, 369 s: 24/30 all, 20/20 control, OPEN by its row; same draw as the recorded sign-off; every survivor's proof log empty"
+mutants_retry_01_lanes4_130,173bf41,mutants,,,,,,,,"mutant check alone on yasp_chip_lanes4_130, 4 jobs, 385 s: 24/30 all, 20/20 control, OPEN by its row; same draw as the recorded sign-off; every survivor's proof log empty"
